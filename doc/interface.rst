@@ -5,8 +5,8 @@ The issue queue takes up to four renamed integer ops a cycle from rename,
 holds them until their sources are ready, and sends the oldest ready op of
 each of its four queues to an execution port. This document gives what is seen
 at the ports and registers of ``issue_queue``, cycle by cycle, so that a
-testbench and a reference model can be written from it. The plan
-(``doc/plan.rst``) explains why the block is built this way.
+testbench and a reference model can be written from it. The block's plan,
+"Issue queue plan", explains why the block is built this way.
 
 Cycle ``N`` is the clock period that ends with the rising edge at which the
 block samples its inputs. All ``clk`` ports are sampled and driven on the rising
@@ -193,8 +193,8 @@ port  queue       kinds accepted
 3     queue 3     ALU, branch
 ====  ==========  =================
 
-Each queue holds 32 entries in four banks of ``ENTRIES_PER_BANK`` entries. A
-queue issues at most one op a cycle, on its own port.
+Each queue holds four banks of ``ENTRIES_PER_BANK`` entries, 32 entries at
+the default of 8. A queue issues at most one op a cycle, on its own port.
 
 Dispatch
 ~~~~~~~~
@@ -292,9 +292,10 @@ the queue because every op of an older bank is older than every op of a
 younger bank.
 
 When an op is placed in a queue in cycle ``M`` and the allocation bank has no
-free entry, the op goes to the lowest-numbered bank that is open, not closing
-and empty. That bank becomes the allocation bank and the youngest bank from
-cycle ``M+1``. If there is no such bank the queue has no room, even if older
+free entry or is closing, the op goes to the lowest-numbered bank that is open,
+not closing and empty. That bank becomes the allocation bank and the youngest
+bank from cycle ``M+1``. The allocation bank can be closing only when a close
+was decided in the cycle that allocation moved to it (see `Resize`_). If there is no such bank the queue has no room, even if older
 banks have free entries. After reset all four banks are open, bank 0 is the
 allocation bank, and the age order is bank 0 (oldest) to bank 3.
 
@@ -330,8 +331,9 @@ queue starts to close a bank when all of these hold:
 - more than one bank is open and none is closing;
 - the ratio is not high.
 
-The bank that closes is the oldest open bank that is not the allocation bank.
-The sums and the stall count restart for the next period.
+The bank that closes is the oldest open bank that is not the allocation bank,
+both as they stand at the start of cycle ``E``. The sums and the stall count
+restart for the next period.
 
 Closing and dark banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -343,22 +345,25 @@ start of cycle ``E+4096``, the close is abandoned at the end of that cycle and
 the bank stays open in its place in the age order. A dark bank holds no op,
 its clock is stopped, and its comparators see zeros.
 
-A flush empties every bank, so a closing bank goes dark in the cycle after the
-flush.
+A flush in cycle ``F`` empties every bank, so a closing bank starts empty in
+cycle ``F+1`` and is dark from cycle ``F+2``.
 
 Upsize
 ~~~~~~
 
 A full-queue stall of queue ``q`` is a cycle in which the first lane of the
 head bundle that cannot be placed is of a kind that queue ``q`` accepts, and
-queue ``q`` has no room. Each queue counts its stalls in the current period.
+queue ``q`` has no room. The rule looks only at the head bundle and at room,
+so a flush cycle can count a stall too. Each queue counts its stalls in the
+current period.
 When the count passes ``UP.threshold`` (count greater than the threshold) in
 cycle ``C``, the count restarts at zero, and with ``resize_en`` set and no
 forced bank count:
 
 - if a bank is closing, the close is abandoned at the end of cycle ``C``;
 - otherwise, if a bank is dark, the lowest-numbered dark bank is open from
-  cycle ``C+1`` as the youngest bank;
+  cycle ``C+1`` as the youngest bank. If allocation moves to another bank in
+  the same cycle, the reopened bank is the younger of the two;
 - otherwise nothing changes.
 
 Forced bank count
@@ -394,7 +399,7 @@ An op that appeared on its issue port in cycle ``F`` or earlier is not killed
 by the block. The load unit must return no killed load after cycle ``F``.
 
 Registers and counters are not changed by a flush. Resize state is not
-changed either, except that a closing bank goes dark in cycle ``F+1``.
+changed either, except that a closing bank goes dark in cycle ``F+2``.
 
 Registers
 ---------
@@ -503,12 +508,16 @@ reset                           effect
                                 and returns the registers to their reset values.
                                 ``disp_ready`` falls at once and rises again once the
                                 core domain has left reset. Every ``issK_valid`` and
-                                ``wake_valid`` bit is low during reset. The AXI side
-                                sees the core reset through a synchronizer on both
-                                edges, 2 to 3 ``s_axi_aclk`` cycles after ``rst_n``
-                                falls, and holds it for at least 8 core cycles and
-                                until 2 to 3 ``s_axi_aclk`` cycles after the core
-                                leaves reset. While it sees the core reset it raises
+                                ``wake_valid`` bit is low from the first ``clk`` edge
+                                after ``rst_n`` falls until the core leaves reset. The
+                                AXI side sees the core reset through a core flag and a
+                                synchronizer on both edges, within one ``clk`` cycle
+                                and three ``s_axi_aclk`` cycles after ``rst_n`` falls.
+                                The flag stays set for 8 core cycles after the core
+                                leaves reset, so the AXI side sees even a short
+                                ``rst_n`` pulse, and it lets go of the core reset
+                                within three ``s_axi_aclk`` cycles after the flag
+                                falls. While it sees the core reset it raises
                                 no ready output, and answers with SLVERR a transfer
                                 that is waiting on the core. A transfer accepted just
                                 before the AXI side sees the core reset is either

@@ -1,0 +1,215 @@
+Issue queue design review
+=========================
+
+The plan of the issue queue was reviewed before any RTL was written, from the
+plan and the customer's requirements alone. Concrete cases were worked through it in ordinary traffic, at limits,
+errors and mode changes, and against its budgets. Each row below is a case that
+failed under the plan as it then stood. The plan and *Issue queue interface*
+now carry each fix, and each serious finding is covered by a testbench run or a
+flow run.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A multiply granted in cycle 9 has its broadcast of p17 booked for cycle
+       11. A flush in cycle 10 cleared only the entries, so p17 went out on bus
+       2 after rename had reused it, and a new consumer of p17 became ready
+       before its producer ran. The flushed multiply still left on ``iss2_``,
+       and a wrong-path bundle stayed in the dispatch buffer.
+     - high
+     - The flush empties the whole block. It clears the entries, the dispatch
+       buffer, the steer stage and the history, kills the read and issue
+       stages, cancels the booked broadcast, and keeps ``wake_valid`` low for
+       the killed ops.
+     - bench run ``flush``, with an op in each stage and this multiply sequence
+   * - 2
+     - With the core idle, the commit and fetch sums are both zero, so the test
+       ``commit_sum * 256 >= threshold * fetch_sum`` holds and the ratio reads
+       high. No queue ever downsized, and the idle figure could only be reached
+       with a forced bank count.
+     - high
+     - The ratio is high only when at least one op was fetched in the period.
+       The idle run starts from four open banks with resize enabled and no
+       forced count.
+     - bench run ``idle``
+   * - 3
+     - Counters sat behind clock gates whose enables were low during reset, so
+       their synchronous reset never took effect, and a counter kept its
+       mid-traffic value through a core reset.
+     - high
+     - The ``clock_gate`` wrapper ORs the synchronized reset of its domain into
+       the enable of each gate.
+     - bench run ``core_reset``, which reads each counter just after a
+       mid-traffic reset
+   * - 4
+     - An AXI reset just after a write was accepted cleared the address and
+       data holding registers while the core could already see the request. The
+       core then wrote zero (resize off) or a mix of bits to ``CTRL``. The reset
+       also cleared the acknowledge synchronizer, so the next request could
+       complete on a stale acknowledge.
+     - high
+     - The holding registers have no reset, and after an AXI reset a new
+       transfer waits until the acknowledge has been seen low. The handling of a
+       request that is already high was corrected later (second review, case
+       3).
+     - bench run ``axi_reset``, with a reset at each step of the handshake and
+       an access in the first cycle after it
+   * - 5
+     - ``disp_ready`` is a flop with a synchronous reset, so it was still high
+       at the first edge after ``rst_n`` fell, and a bundle transferred into a
+       buffer under reset. The AXI side learnt of a core reset two or three
+       cycles late and accepted transfers meanwhile.
+     - high
+     - ``disp_ready`` and the AXI ready and valid outputs pass one AND gate
+       with the reset of their domain. The AXI side refuses transfers while it
+       sees the core reset, which now reaches it through a synchronizer (second
+       review, case 4).
+     - bench runs ``core_reset`` and ``axi_reset``, each reset alone in
+       mid-traffic
+   * - 6
+     - An op in the steer stage whose producer broadcasts in the same cycle
+       could only be caught by a live compare in the north dispatch strip,
+       about 400 um of wire inside the single-cycle loop. Registering that
+       compare loses the wakeup, so the op waits forever, or delays the
+       dependent op by a cycle.
+     - high
+     - Ops in the dispatch buffer compare against the registered history only.
+       In the steer cycle the source tags pass through the entry's write
+       multiplexer, and the entry's comparators check them against the live
+       buses.
+     - bench run ``inflight``, placed slow-corner timing of the loop
+   * - 7
+     - Port 2 held back an ALU op with a destination whenever a booked
+       multiply broadcast fell in its cycle. With a ready multiply in every
+       cycle, younger multiplies were granted each cycle and an older ready ALU
+       op waited indefinitely.
+     - medium
+     - Queue 2 selects its oldest ready op. If that op cannot broadcast in a
+       booked cycle, queue 2 grants nothing in that cycle.
+     - bench run ``multiply``, which checks issue order under a stream of
+       multiplies
+   * - 8
+     - ``wake_`` carried only the four issue-port buses. A load returning p40
+       in cycle 100 never reached rename, so a consumer offered in cycle 102
+       with p40 not ready also missed the history and waited forever.
+     - high
+     - All six buses are registered onto ``wake_valid[5:0]`` and
+       ``wake_tag``.
+     - bench run ``loads``, with consumers offered two or more cycles after
+       the load returns
+   * - 9
+     - With a clock gate on each entry, a wakeup had to open that gate in the
+       same cycle, so the loop ended on an ICG enable (52 ps of setup, and the
+       clock pin about 95 ps early). The sized loop then needed about 1,163 ps
+       against the 1,111 ps period.
+     - high
+     - Valid, granted and ready bits are clocked by the bank gate, so the loop
+       ends on a flop's D pin. The entry gate clocks only the fields written at
+       dispatch.
+     - placed slow-corner timing of the loop
+   * - 10
+     - An ICGx1 driving 29 flop clock pins (about 15 fF) gave 117 ps of slew at
+       the typical corner against the 60 ps limit. A bank gate in series with an
+       entry gate added about 228 ps and put insertion near 500 ps against
+       350 ps.
+     - high
+     - A flop has at most one gate above it, and each gate is sized for its
+       load (ICGx4 or larger for about 30 flops).
+     - trial clock tree, then the insertion and skew script and the sign-off
+       clock check
+   * - 11
+     - Load tags arrive 610 ps into the cycle and had to reach 256 comparators
+       up to 135 um away. The LVT path needed about 457 ps with derate against
+       about 443 ps available.
+     - high
+     - Load returns are registered beside the east pins and broadcast in the
+       next cycle. Load-to-use grows by one cycle, and the interface states it.
+     - bench run ``loads``, placed slow-corner timing of the loop (buses 4 and
+       5 end on the same ready bits)
+   * - 12
+     - The plan used SLVT for the whole loop, but its compare stage alone is
+       about 11,000 cells and the loop about 19,700, against an allowance of
+       13,000 cells (25%).
+     - high
+     - The loop closes in LVT by the hand estimate. SLVT is allowed only in
+       select and the grant multiplexers, about 14% of the cells.
+     - Vt share at synthesis and after each layout
+
+Second review
+-------------
+
+A second review of the plan worked four more cases through it. Each one failed
+for the plan as written, and *Issue queue interface* now settles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A load returned in the flush cycle was captured by the load-return flop
+       and broadcast in the cycle after the flush. Rename had by then given the
+       tag to a new producer, so a consumer of that producer woke too early.
+     - high
+     - The flush clears the valid flops of the load-return register. The load
+       unit returns no killed load after the flush cycle.
+     - bench run ``flush``
+   * - 2
+     - Rename kept a bundle stable, ready bits included, while it waited at the
+       port for ``disp_ready``. The two cycles of history cover only the cycles
+       just before acceptance, so a broadcast early in a long stall was missed
+       and the op waited forever.
+     - high
+     - Rename updates the ready bits of a waiting bundle every cycle, and keeps
+       only its other fields stable.
+     - bench run ``inflight``, with long stalls
+   * - 3
+     - An AXI reset arrived while the request was high and its acknowledge was
+       already high. The plan cleared the request only once the acknowledge was
+       low, and the core holds the acknowledge while the request stays high, so
+       the register port deadlocked.
+     - high
+     - On an AXI reset the request is held until the synchronized acknowledge
+       is high, and then dropped. New transfers wait for the acknowledge to be
+       low. A core reset clears the request.
+     - bench run ``axi_reset``
+   * - 4
+     - The AXI side's copy of the core reset was asserted asynchronously, so it
+       dropped the ready outputs between ``aclk`` edges. A master could count a
+       transfer that the block never recorded.
+     - high
+     - The copy is synchronized to ``aclk`` on both edges and held for at least
+       eight core cycles, so a short ``rst_n`` pulse is still seen. A transfer
+       accepted before the copy is seen is answered with SLVERR or done after
+       the core leaves reset.
+     - bench runs ``core_reset`` and ``axi_reset``
+
+Sound and unchecked
+-------------------
+
+The review found the common cases sound. Four ALU ops a cycle sustain four
+issues, and a dependent single-cycle op issues in the next cycle. An entry is
+freed only after its payload read, so a row is not read and written in one
+cycle. The two-level age order gives the true oldest ready op, and dispatch to
+issue takes five cycles. The area, the pin counts, the SRAM paths and the port
+paths fit their budgets.
+
+The idle power and static IR drop budgets were not checked, because no power
+figure and no strap widths existed then. The plan now gives hand estimates for
+both, and they stay estimates until sign-off measures them. The four cases of
+the second review concern the flush, the ready bits at dispatch and the two
+resets only.

@@ -1,0 +1,642 @@
+Issue queue plan
+================
+
+The issue queue holds renamed integer ops until their sources are ready, and
+then sends the oldest ready op of each of its four queues to an execution
+port. It sits between rename and the integer execution units of a big core,
+and each of the two big cores of the phone processor carries one. We build it
+on ASAP7 at 900 MHz as one flat level, ``issue_queue``, of about 52,000 cells
+and eight payload SRAMs. A resize controller closes the banks that a program
+leaves unused and stops their clocks.
+
+We keep the block flat because the wakeup loop crosses all four queues in one
+cycle. A partition boundary inside that loop would need a budget on each side
+of a path that has little slack to share.
+
+What is seen at the ports and registers is specified cycle by cycle in *Issue
+queue interface*. Where that document settles a rule, we refer to it here
+rather than repeat it. At full size with ready sources the block sustains four
+issues a cycle, which the testbench run ``workload`` measures.
+
+Queues and ops
+--------------
+
+Each queue feeds one execution port. Queues 0 and 1 take ALU ops only, queue 2
+also takes multiplies and queue 3 also takes branches. A queue holds four banks
+of eight entries, 32 in all, so the block holds 128 entries. The number of
+entries in a bank is the parameter ``ENTRIES_PER_BANK``, which may be 6 to 8
+(see `Cells`_).
+
+An op carries a kind (ALU, multiply or branch), two sources and a destination.
+Each source has a valid bit, a 7-bit physical tag and a ready bit, and the
+destination has a valid bit and a tag. The queue looks only at these fields.
+The 92-bit payload (a 20-bit opcode, a 64-bit immediate and an 8-bit
+reorder-buffer index) is written into the payload SRAMs at dispatch and read
+back when the op issues.
+
+Pipeline
+--------
+
+An op whose sources are ready takes five cycles from the dispatch port to its
+issue port.
+
+=====  ========  ===========================================================
+cycle  stage     work
+=====  ========  ===========================================================
+0      dispatch  the bundle is captured into the dispatch buffer
+1      steer     each op gets a queue and an entry, and the entry and the
+                 payload row are written
+2      select    the oldest ready op of each queue is granted, and its
+                 destination tag is broadcast and compared with all sources
+3      read      the registered grant reads both payload SRAMs of the queue
+4      issue     the SRAM data and the entry's tags are loaded into the issue
+                 register
+=====  ========  ===========================================================
+
+The op is on its issue port in cycle 5, one cycle inside the limit of six.
+Cycle 2 holds the single-cycle loop. Select, the grant multiplexer, the
+broadcast across the block and the compare must all fit in one period, so that
+an op granted in cycle S wakes a dependent op that is granted in cycle S+1. A
+granted entry stops requesting at once but stays allocated through its read
+cycle, so a new op never writes the row that is being read.
+
+Take a bundle that transfers in cycle 0 with two ALU ops. Lane 0 (op A) has
+ready sources and writes p20, and lane 1 (op B) reads p20. The steer stage puts
+A into queue 0 and B into queue 1.
+
+=====  ===================================  ===================================
+cycle  op A                                 op B
+=====  ===================================  ===================================
+0      transfers with its bundle            transfers with its bundle
+1      written into queue 0                 written into queue 1, p20 not ready
+2      granted, p20 goes out on bus 0       matches bus 0, ready at the end of
+                                            the cycle
+3      payload read                         granted (``wake_valid[0]`` reports
+                                            p20 to rename)
+4      issue register loaded                payload read
+5      on ``iss0_``                         issue register loaded
+6                                           on ``iss1_``
+=====  ===================================  ===================================
+
+A multiply broadcasts two cycles after its grant, since it takes three cycles to
+execute. Here lane 0 is a multiply M that writes p30 and lane 1 is an ALU op C
+that reads p30. M goes to queue 2 and C to queue 0.
+
+=====  ===================================  ===================================
+cycle  multiply M                           op C
+=====  ===================================  ===================================
+0      transfers with its bundle            transfers with its bundle
+1      written into queue 2                 written into queue 0, p30 not ready
+2      granted, bus 2 booked for cycle 4    waits
+3      payload read                         waits
+4      issue register loaded, p30 goes out  matches bus 2, ready at the end of
+       on bus 2                             the cycle
+5      on ``iss2_`` with ``iss2_mul`` high  granted
+6                                           payload read
+7                                           issue register loaded
+8                                           on ``iss0_``
+=====  ===================================  ===================================
+
+M executes in cycles 5 to 7 and C reaches its port in cycle 8, when the
+product can be forwarded to it. Had the oldest ready op of queue 2 in cycle 4
+been an ALU op with a destination, queue 2 would have granted nothing in that
+cycle and granted the op in cycle 5 (see `Wakeup`_).
+
+Dispatch and steering
+---------------------
+
+Rename offers one bundle of four lanes a cycle, in program order, on a valid
+and ready handshake. ``disp_ready`` comes straight from a register and is high
+while the dispatch buffer has room for a whole bundle, so no input reaches an
+output in the same cycle. The buffer holds two bundles. The head bundle is
+steered while the next one is captured, and a registered ready cannot know in
+advance whether the head will leave, so two slots are needed to accept a bundle
+every cycle.
+
+The steer stage places the lanes of the head bundle in order. Multiplies go to
+queue 2 and branches to queue 3. An ALU op goes to the first of queues 0, 1, 3
+and 2 that has room and has not yet taken an op in this cycle. Queue 2 comes
+last because an ALU op there can be held back by a booked multiply broadcast.
+The first lane that cannot be placed waits, together with the lanes behind it,
+so each queue receives its ops in program order. A bundle of four ALU ops, or
+of one op of each kind, is placed in one cycle, and the buffer then drains at
+four ops a cycle. The exact rules are in *Issue queue interface*, section
+Dispatch.
+
+Entries, banks and age order
+----------------------------
+
+An entry requests issue when it is valid, not yet granted, and all its valid
+sources are ready. Age is kept at two levels. Inside a bank an 8 by 8 age
+matrix, with one flop for each pair of entries, orders the entries, and across
+the four banks of a queue a 4 by 4 matrix orders the banks. Select grants the
+oldest request of the oldest bank that has one. Both matrices are flat AND-OR
+terms with no priority chain.
+
+That grant is the true oldest only if every op of an older bank is older than
+every op of a younger bank. We keep this by writing new ops only into the
+youngest bank, the allocation bank, in any free slot. When it fills,
+allocation moves to an open bank that is empty, and that bank becomes the
+youngest. Free slots in older banks wait until their bank has emptied, so a
+queue can refuse an op while it still has free entries. In the worst case a
+queue is full with 11 ops, eight in the allocation bank and one in each of the
+others. We accept this loss of capacity for a select that is exact and flat.
+The allocation rules are in *Issue queue interface*, section Banks and
+allocation.
+
+Wakeup
+------
+
+Six 7-bit buses carry the tags that wake waiting sources.
+
+======  ======================  =============================================
+bus     source                  cycle of the broadcast
+======  ======================  =============================================
+0 to 3  issue ports 0 to 3      the grant cycle, or two cycles after the grant
+                                for a multiply on port 2
+4, 5    load returns 0 and 1    the cycle after the return is sampled
+======  ======================  =============================================
+
+Each bus is compared with both sources of all 128 entries, so each bus bit
+drives 256 comparators spread over the whole block. Each bank passes the buses
+through AND gates with its not-dark signal, so the comparators of a dark bank
+see zeros and do not switch.
+
+**Multiply booking.** Port 2 books bus 2 for the cycle in which a granted
+multiply will broadcast. Queue 2 still selects its oldest ready op. If that op
+is an ALU op with a destination and the bus is booked in this cycle, queue 2
+grants nothing, and the op is selected again in the next cycle. Choosing a
+younger op instead would let a stream of multiplies hold an older ALU op back
+indefinitely.
+
+**Load-return register.** Load tags arrive 610 ps into the cycle, too late to
+reach 256 comparators across the block in the time left (see `Load returns`_).
+We capture them in flops beside the east pins and broadcast them in the next
+cycle. Load-to-use grows by one cycle, and the load unit can send a tag a cycle
+early where it wants its consumers aligned with the data. A flush clears the
+valid flops of this register, so a load returned in the flush cycle is dropped
+and is not broadcast after rename has reused its tag. The load unit must
+return no killed load after the flush cycle.
+
+**History.** Rename learns of broadcasts one cycle late, through the
+registered ``wake_valid`` and ``wake_tag`` outputs, which report all six buses.
+Its ready bits therefore cover the broadcasts up to two cycles before the
+offer, and it updates them every cycle while a bundle waits for
+``disp_ready`` (*Issue queue interface*, section Ready bits). The block catches
+the rest itself. It keeps the six buses of the last two cycles in history
+registers, and ops in the dispatch buffer compare against the history only,
+which keeps that compare off the single-cycle loop. Two cycles are needed
+because in its first cycle in the buffer an op must catch both the broadcasts
+of the cycle before its offer and those of the offer cycle. In the steer cycle
+the source tags pass through the entry's write multiplexer, so the entry's own
+comparators check them against the live buses in that cycle.
+
+**Flush.** A flush empties the whole block, not only the entries. It clears
+the dispatch buffer, the steer stage and the history, kills the read and issue
+stages, and cancels a booked multiply broadcast. Without this a multiply
+granted just before the flush would broadcast a tag that rename has already
+given to a new producer. The cycle rules are in *Issue queue interface*,
+section Flush.
+
+Payload memories
+----------------
+
+Each queue keeps its payloads in two ``fakeregfile_32x46`` macros (32 words of
+46 bits, one write port and one synchronous read port) behind the
+``payload_ram`` wrapper. One macro holds payload bits 45:0 and the other bits
+91:46. The row of an op is its entry number, the bank times
+``ENTRIES_PER_BANK`` plus the slot, so with six entries a bank rows 24 to 31
+stay unused. The steer stage writes the row in cycle 1, and the registered
+grant reads it in cycle 3.
+
+The kit ships only a typical timing view of the macro, which sign-off derates
+by 10% at all corners. Any figure on a path through a macro therefore rests
+on that view and is an estimate. The view gives 218 ps from the read clock to
+the data and 50 ps of setup and of hold on the inputs. With the derate the read
+path is about 240 ps of macro plus the wire to the issue register, well inside
+the cycle. The hold time is longer than the clock-to-output of a flop at the
+fast corner, so the router adds hold buffers on the macro inputs, and the
+halo around each macro leaves room for them beside the pins. The kit's
+behavioural model does not compile and ORs each write into the old word, so the
+simulation model is written from the LEF pins.
+
+Resize controller
+-----------------
+
+Each queue has its own ``resize_ctrl``, and a common timer gives the sample
+pulses and the end of each decision period. The controller follows *Auto
+Scalable and Morphable Microprocessors* in its overall scheme. Occupancy is
+sampled at a fixed interval and averaged over a decision period, the sums
+restart with each period, and a queue shrinks or grows by one partition, for us
+a bank, at a time (section 5.1). A bank that is to be closed first takes
+no new op, and goes dark once its last op has left (section 5.2.2). A reopened
+bank joins at the young end of the queue, as the thesis adds a partition at the
+end of its instruction queue.
+
+We differ from the thesis where our queue or our core calls for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - point
+     - thesis
+     - this block
+     - why
+   * - downsize test
+     - size less average occupancy above a margin of one partition plus two
+       (section 5.1)
+     - average occupancy below ``DOWN.threshold``, in entries
+     - a fixed compare that software can tune
+   * - upsize trigger
+     - occupancy close to the current size, acted on before the period ends
+       (section 5.1)
+     - full-queue stalls in the period pass ``UP.threshold``, acted on at once
+     - our queue can be full while older banks have free slots, so occupancy
+       understates demand, and a stall is the cost that we want to avoid
+   * - commit over fetch
+     - a measure of wrong-path work, used to choose the execution mode
+       (section 3.3)
+     - a downsize waits while the ratio is high, and a period with no fetch
+       never holds it back
+     - useful work in flight keeps the queue at its size, and an idle core still
+       comes down to one bank
+   * - changes under way
+     - one partition switched at each decision
+     - at most one bank closing in a queue, and an upsize during a close
+       abandons the close instead of opening a bank
+     - the age order changes in one place at a time
+   * - a close that does not finish
+     - waits until the partition is empty
+     - abandoned after a fixed time, and the bank keeps its place in the age
+       order
+     - an op waiting on a long load cannot hold a bank half closed
+   * - dark partition
+     - turned off
+     - clock gate off and comparators held at zero, no power gating
+     - the block has one power domain
+
+The ratio needs no divider. It is high when the fetch sum is not zero and
+``commit_sum * 256 >= RATIO.threshold * fetch_sum``. With the reset value of
+``PERIOD`` a decision falls every 1,024 cycles.
+
+Issue order stays exact through a resize. A closing bank keeps its place in
+the age order while its ops issue, and an abandoned close leaves it there. A
+reopened bank enters as the youngest, and it is empty, so no op is passed. A
+flush empties a closing bank, which then goes dark. The forced bank count in
+``CTRL`` moves each queue to a fixed number of banks, one bank a period. The cycle rules are in
+*Issue queue interface*, section Resize.
+
+Control and status
+------------------
+
+The register port is a 32-bit AXI4-Lite slave on ``s_axi_aclk`` at 450 MHz,
+asynchronous to ``clk``. The register file itself sits in the core domain, so
+the resize controllers and counters reach it without a crossing. The AXI side
+runs the protocol and passes one access at a time to the core through a
+four-phase handshake. Request and acknowledge are levels, each through a
+two-flop synchronizer, and the address, data and strobes stay in holding
+registers while the request is high. The holding registers have no reset, so
+no reset in mid-handshake can turn an access into a write of zeros or of mixed
+bits. A write and a read offered in one cycle are served write first.
+
+The registers hold a control word (resize enable, a forced bank count and a
+counter clear), the decision period, the downsize, upsize and ratio thresholds,
+and for each queue its bank status and five saturating 32-bit counters. The map
+is in *Issue queue interface*, section Registers.
+
+Both resets leave the handshake in a consistent state.
+
+- On an AXI reset the AXI side drops its ready and valid outputs at once, but a
+  request that is already high is held until the synchronized acknowledge is
+  high, and then dropped. A new transfer waits until the acknowledge has been seen low. A
+  write in flight is done whole, with its own address and data, or not at all.
+- The AXI side sees the core reset through a flag in the core domain and a
+  synchronizer on both edges. The flag stays set through the core reset and
+  for eight core cycles after it (about four ``aclk`` periods), so a short
+  ``rst_n`` pulse is still seen. While the AXI side sees it, it raises no ready
+  output, clears its request, and answers a waiting transfer with SLVERR. A
+  transfer accepted just before the core reset is seen is answered with SLVERR
+  or done after the core leaves reset.
+
+The cycle rules are in *Issue queue interface*, section Resets.
+
+Clocks, resets and modes
+------------------------
+
+==========  ================  =======================  ==================
+clock       port              ``func``                 ``shift``
+==========  ================  =======================  ==================
+``clk``     ``clk``           1.111 ns                 10 ns
+``aclk``    ``s_axi_aclk``    2.222 ns, asynchronous   10 ns
+==========  ================  =======================  ==================
+
+**Clock gating.** A flop has at most one clock gate above it, and each
+gate is a ``clock_gate`` wrapper around an ICG cell sized for its load. A gate
+that drives about 30 flops needs an ICGx4 or larger to keep the clock-pin slew
+under the 60 ps that sign-off allows at the typical corner.
+
+==================  ==========================  ==========================================
+gate                enabled by                  clocks
+==================  ==========================  ==========================================
+bank gate           the bank is not dark        valid, granted and ready bits of the
+                                                bank's entries, and the bank's age matrix
+entry gate          the entry's write strobe    the fields written at dispatch only
+pipeline gates      a valid stage               dispatch buffer slots, read and issue
+                                                registers, wakeup registers
+counter gates       a count or a clear          each counter group
+==================  ==========================  ==========================================
+
+The ready bits sit behind the bank gate so that a wakeup ends on a flop's D pin
+and never on a gate enable, which keeps the ICG setup out of the single-cycle
+loop. A closed gate would also block a synchronous reset, so the wrapper ORs
+the synchronized reset of its domain into the enable. ``scan_en`` drives the
+test enable of all gates.
+
+**Resets.** ``rst_n`` and ``s_axi_aresetn`` are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. All other flops take a synchronous reset from that synchronizer,
+because no ASAP7 scan flop has an asynchronous reset. Such a flop keeps its
+value until the first edge after the reset is asserted, so a ready output would
+still complete a transfer at that edge. ``disp_ready`` and the AXI ready and
+valid outputs therefore pass one AND gate with the reset of their domain.
+
+**Test.** In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks
+run at 100 MHz, and ``test_mode`` passes both resets straight through their
+synchronizers. There are eight scan chains. The ``aclk`` flops are on chain 7
+and the ``clk`` flops are spread over chains 0 to 6, so no chain crosses a
+clock domain. With about 7,000 flops (see `Idle power`_) a ``clk`` chain is
+about 1,000 flops long.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 wide to 1 tall, about 160 by 115 um (see `Area
+and outline`_). The data flows from north to south, so each queue is a
+vertical column about 35 um wide, with queue 0 in the west and queue 3 in the
+east. The AXI slave, the synchronizers, the register file and the resize
+controllers form a strip about 20 um wide along the west edge, beside the AXI
+pins.
+
+The dispatch buffer, the steer stage and the ``wake_`` registers run along the
+north edge under their pins. Within a column, from north to south, are the
+entry write logic, banks 0 and 1, select with the grant multiplexer, banks 2
+and 3, and then the two payload macros and the issue register, above that
+column's issue pins. Select sits between its banks so that the broadcast leaves
+each column at mid-height. The wakeup buses run east to west across the middle
+of the block, and the load-return flops sit at the middle of the east edge,
+where those buses start.
+
+The two macros of a column stand side by side with their signal pins facing
+each other. The macro has all its pins on one long edge, so the west macro is
+mirrored about its vertical axis, and the read logic sits in the channel
+between them. Each macro keeps a halo for pin access and hold buffers.
+
+Dispatch enters on the north edge and the issue ports leave on the south. Load
+returns, flush and the core counters are on the east edge, AXI4-Lite, scan and
+``test_mode`` on the west. ``clk`` and ``rst_n`` enter at the southwest corner.
+
+Signals route on M1 to M7. Supply straps on M8 and M9 bring power in from the
+core's grid, and M5 straps come down over the macros to reach their M4 supply
+pins. The clock runs from the southwest corner on a buffered trunk to the
+middle of the block, then on a balanced tree to the four columns and the west
+strip, where the tree builder takes over.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+=============================================  ==============================
+part                                           cells, eight entries a bank
+=============================================  ==============================
+entry state, 128 entries of 29 flops           3,700
+comparators, 256 sources and 6 buses           16,600
+entry write and request logic                  7,700
+age matrices, 16 banks and 4 queues            3,600
+grant multiplexers and allocation              3,700
+dispatch buffer and steering                   3,700
+issue pipeline registers                       600
+wakeup buffering                               1,300
+resize controllers, counters, AXI, registers   4,500
+total by hand                                  45,400
+=============================================  ==============================
+
+Synthesis adds buffering and duplication that a hand count misses, so we plan
+for about 52,000 cells. The number of entries in a bank moves the count most. Six entries
+would remove about a fifth of the cells, and the peak issue rate does not
+depend on them. We plan eight, and the first trial synthesis fixes the value
+that comes nearest 52,000 cells.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=========================================================  ==========
+item                                                       value
+=========================================================  ==========
+cells after synthesis                                      52,000
+cells after layout, with 10% for repair and hold buffers   57,000
+mean cell area, scan flops included                        0.13 um2
+standard-cell area                                         7,400 um2
+eight macros of 6.08 by 16.8 um                            817 um2
+total                                                      8,250 um2
+core at 46% utilization                                    17,900 um2
+=========================================================  ==========
+
+At 1.4 to 1 a core of 17,900 um2 is about 158 by 113 um, which we round to 160
+by 115 um (18,400 um2, 45% utilization). The outline is provisional. At RTL
+freeze the measured cell area fixes it at 46% utilization.
+
+Pins
+~~~~
+
+North and south pins sit on M5 and east and west pins on M4, both at a track
+pitch of 48 nm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 10 10 10
+
+   * - edge
+     - length
+     - pins
+     - count
+     - tracks
+     - share
+   * - north
+     - 160 um
+     - dispatch (121 a lane), ``disp_ready``, ``wake_``
+     - 533
+     - 3,333
+     - 16%
+   * - south
+     - 160 um
+     - four issue ports of 117, ``iss2_mul``, ``iss3_branch``
+     - 470
+     - 3,333
+     - 14%
+   * - east
+     - 115 um
+     - load returns, flush, core counters
+     - 23
+     - 2,396
+     - 1%
+   * - west
+     - 115 um
+     - AXI4-Lite (108), scan and ``test_mode`` (18)
+     - 126
+     - 2,396
+     - 5%
+   * - corner
+     -
+     - ``clk``, ``rst_n``
+     - 2
+     -
+     -
+
+Even with a free track between pins, the north edge uses a third of its
+tracks. Each issue port takes 117 pins from the 729 tracks above its 35 um
+column.
+
+Single-cycle loop
+~~~~~~~~~~~~~~~~~
+
+The loop runs from the entry flops through select, the grant multiplexer, the
+broadcast and the compare back to the ready bits. At the slow corner it has:
+
+=====================================================  =========
+item                                                   ps
+=====================================================  =========
+clock period                                           1,111
+setup uncertainty                                      -33
+setup of a scan flop                                   about -20
+left before derate                                     1,058
+left after the 5% late derate (1,058 / 1.05)           1,008
+=====================================================  =========
+
+A hand estimate of the sized LVT loop, from the kit's slow Liberty, gives:
+
+========================================================  ======
+stage                                                     ps
+========================================================  ======
+clock to output of the entry flops                        70
+select across the bank and queue age matrices             270
+grant multiplexer onto the bus                            150
+broadcast over up to 200 um                               250
+compare and ready logic                                   160
+total                                                     900
+========================================================  ======
+
+The loop closes in LVT with about 110 ps to spare. Placed timing at the slow
+corner checks this estimate.
+
+Load returns
+~~~~~~~~~~~~
+
+With the tags arriving 610 ps after the clock, 1,111 - 610 - 33 - 20 = 448 ps
+are left, or about 427 ps after derate. Reaching the comparators of the far
+columns takes about 457 ps with derate in LVT, so the tags are registered
+beside the pins, where the input buffer and a short wire take about 60 ps. In
+the next cycle the broadcast from these flops starts at the east edge with no
+select in front of it, and needs about 70 + 250 + 160 = 480 ps of the 1,008 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+=======================================  ===========  ===================================
+ports                                    time inside  use
+=======================================  ===========  ===================================
+``disp_``, ``flush``, ``ctr_`` inputs    584 ps       input buffer, wire and the flops
+                                                      under the pins, or the flush tree
+``ld_`` inputs                           427 ps       the load-return register beside the
+                                                      pins
+``iss0_`` to ``iss3_``, ``wake_``        578 ps       insertion, clock to output and wire
+``disp_ready``                           578 ps       the same plus one AND gate
+``s_axi_`` inputs                        1,010 ps     the AXI side in the west strip
+``s_axi_`` outputs                       1,079 ps     the same
+=======================================  ===========  ===================================
+
+Inputs leave the period less the input delay, the uncertainty and the setup,
+after derate. Outputs leave the period less the output delay and the
+uncertainty, and the launch clock's insertion counts against them. An issue
+output needs about 350 + 70 + 50 = 470 ps, or 494 ps with derate, so about
+80 ps remain, and ``disp_ready`` keeps about 60 ps. ``flush`` is the widest
+input. It clears all entries and stages, so it drives a buffer tree across the
+block, which fits with about 200 ps to spare.
+
+Minimum input delays are zero, so at the fast corner each input register must
+be held off by about the fast-corner insertion. The router adds hold buffers on
+about 570 inputs for this, a few thousand cells within the 10% layout
+allowance.
+
+Clock
+~~~~~
+
+The farthest entry is in the northeast of the block, about 270 um from the
+southwest corner along the trunk and tree. We estimate about 300 ps for the
+trunk and tree over that distance at the slow corner, and the single gate level
+adds about 45 ps. That is 345 ps against the specification's 350 ps insertion
+limit, too close to trust, so a trial clock tree is built on the trial netlist
+before the floorplan is fixed, and the insertion and skew are measured on each
+layout.
+
+A gated flop sees one ICG delay more than an ungated one, more than half of the
+80 ps skew limit, so the tree builder must balance the ungated flops against
+the gated ones.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The specification allows SLVT on at most 25% of the cells, about 13,000 of
+52,000. The comparators alone are about 16,600 cells, so the compare stage has
+to stay in LVT. Since the loop closes in LVT, SLVT is held in reserve for select
+and the grant multiplexers only, which are about 7,300 cells (14%). The share is
+checked at synthesis and after each layout.
+
+Idle power
+~~~~~~~~~~
+
+Idle means no dispatch and one bank a queue. Standard-cell power is then
+mostly the clock, because dark banks and idle stages sit behind closed gates
+and the comparators see constant inputs. The estimate below is by hand at the
+typical corner (0.7 V), taking about 1.5 fJ a cycle for a clocked flop (its
+clock pin, its wire and its internal clock energy), and for the logic a tenth
+of the cells switching each cycle at about 1 fJ a switch.
+
+=============================================  ============  ============
+part                                           full load     idle
+=============================================  ============  ============
+clocked flops, of about 7,000                  2,600         400
+clocked flop power                             3.5 mW        0.5 mW
+clock tree above the gates (about 1 pF)        0.4 mW        0.4 mW
+logic and wakeup buses                         4.0 mW        near 0
+leakage                                        under 0.1 mW  under 0.1 mW
+total                                          about 8 mW    about 1 mW
+=============================================  ============  ============
+
+Idle comes to about 12% of full load against the specification's 15%. In idle
+the clock still reaches the four open banks, the sample timer and resize sums,
+and the ungated part of the tree, which drives the clock pins of all the gates.
+That ungated part is almost half the idle figure, so each gate is placed beside
+its flops and only the gates' clock pins hang on the upper tree. The figures
+come from the activity of the ``idle`` and ``workload`` runs at sign-off.
+
+IR drop
+~~~~~~~
+
+The static drop is judged at the typical corner, so 2% is 14 mV on each of VDD
+and VSS. The block is one level, and its whole share is taken in its grid,
+from the M9 straps where the core's grid connects down to the cell rails. At
+full load the block draws about 8 mW in standard cells and 8 x 1.3 = 10.4 mW
+in macros, about 26 mA a rail at 0.7 V.
+
+The standard-cell current comes down thousands of via stacks where the straps
+cross the cell rails, and each carries a few microamps. The macros are the
+concern. Each draws 1.9 mA a rail from 102 um2, more than ten times the
+current density of the standard cells. If that current came down four single-cut
+stacks from M8 to an M5 strap (about 28 ohm each, V5 to V7 in the flow's RC
+settings), the drop there would be about 13 mV, nearly the whole budget. The
+stacks above the macros therefore use via arrays of at least four cuts, which
+brings the drop there to about 3 mV. Like the power, these figures are hand
+estimates until the grid is measured at sign-off.
