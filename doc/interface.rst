@@ -312,15 +312,20 @@ Sampling and decisions
 A sample timer counts the cycles from the end of core reset and gives a sample
 in every 64th cycle (cycles 63, 127 and so on, counted from 0 in the first
 cycle after reset). At each sample a queue adds its number of valid entries,
-as they stand at the start of the cycle, to an occupancy sum. A decision
+as they stood at the start of the cycle before the sample, to an occupancy
+sum. A decision
 period ends at the sample that makes the count of samples in the period reach
-``2^P``, with ``P`` from ``PERIOD``. The average occupancy is the sum shifted
-right by ``P``. Every queue decides in the same cycle.
+``2^P``, with ``P`` from ``PERIOD``. If ``P`` is lowered below the count
+already reached, the period ends at the next sample. The average occupancy is
+the sum shifted right by ``P``. Every queue decides in the same cycle.
 
-The core's commit and fetch counts are summed over the period. Each input is
-counted one cycle after it is sampled, so the values presented in the last
-cycle of a period count towards the next period. The ratio is high when the
-fetch sum is not zero and ``commit_sum * 256 >= RATIO.threshold * fetch_sum``.
+The core's commit and fetch counts are summed over a window as long as the
+period but two cycles earlier: the values presented in the last two cycles of
+a period count towards the next period. The ratio is high when the fetch sum is
+not zero and ``commit_sum * 256 >= RATIO.threshold * fetch_sum``. (The window
+is shifted because the inputs are registered at the pins and the ratio is
+registered before the decision.) The first window after reset starts in the
+first cycle after reset.
 A period with no fetch never holds a downsize back, so an idle core comes
 down to one bank a queue.
 
@@ -366,12 +371,16 @@ forced bank count:
   the same cycle, the reopened bank is the younger of the two;
 - otherwise nothing changes.
 
+The close is abandoned even when the closing bank starts empty in cycle ``C``.
+An upsize and a downsize can take effect in the same period-end cycle.
+
 Forced bank count
 ~~~~~~~~~~~~~~~~~
 
 With ``resize_en`` set and ``CTRL.force_banks`` from 1 to 4, the thresholds and
-the stall count are not used. At the end of each period a queue with more open
-banks (not closing) than the forced count and none closing starts to close a
+the stall count are not used. Here a bank counts as open when it is neither
+dark nor closing. At the end of each period a queue with more open
+banks than the forced count and none closing starts to close a
 bank as above, and a queue with fewer open banks than the forced count opens
 its lowest-numbered dark bank as the youngest bank. Values 5 to 7 act as 4.
 
@@ -404,8 +413,8 @@ changed either, except that a closing bank goes dark in cycle ``F+2``.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. A write honours
-``s_axi_wstrb``. Reserved bits read as zero and ignore writes. A read of an
+Addresses are byte addresses of 32-bit registers, and address bits 1:0 are
+ignored. A write honours ``s_axi_wstrb``. Reserved bits read as zero and ignore writes. A read of an
 address that holds no register returns zero, and a write to it is ignored,
 both with an OKAY response. Writes to read-only registers are ignored with an
 OKAY response.
@@ -438,7 +447,7 @@ reset or by ``CTRL.counter_clear``.
 offset  name          meaning
 ======  ============  ==================================================================
 0x00    STATUS        [3:0] banks not dark, [4] a bank is closing, [6:5] the closing
-                      bank, [9:8] the allocation bank
+                      bank (0 when none), [9:8] the allocation bank
 0x04    ISSUED        ops that left on the queue's issue port
 0x08    STALLS        full-queue stalls
 0x0C    DOWNSIZES     closes started
