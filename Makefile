@@ -13,7 +13,7 @@ STAMP := scripts/stamp.sh
 KIT_SCRIPTS := flow/kit.tcl flow/scan.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan pdn place cts_trial picture check_floorplan check_floorplan_fails ci_flow test FORCE
+.PHONY: floorplan pdn place cts_trial picture check_floorplan check_floorplan_fails vt_share_fails ci_flow test FORCE
 
 # Layout stages
 # Each stage saves a database and is redone only when the content of its inputs changes:
@@ -59,6 +59,13 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# The small picture of the README, from the placed layout of the run it names
+doc/layout.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_doc.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/picture_doc.log; exit 1; }
+	rm -f doc/layout_congestion.png
+
 # Floorplan and scan targets on the placed layout
 check_floorplan: $(LAYOUT_DIR)/3_place.def scripts/check_floorplan.tcl flow/kit.tcl
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
@@ -73,8 +80,22 @@ check_floorplan_fails: $(LAYOUT_DIR)/3_place.def scripts/check_floorplan.tcl tes
 		if [ $$status -eq 0 ]; then echo "check_floorplan passed a layout with a pin on the wrong edge"; exit 1; fi; \
 		echo "check_floorplan failed on the bad layout, as it must"
 
-# Continuous integration: the flow through placement, whose stage fails on an unconstrained
-# endpoint, a constraint that matches nothing or an unconnected supply, then the floorplan check.
-ci_flow: place check_floorplan
+# Vt share of the placed netlist, and the same check on a netlist over the share, which it must fail
+$(LAYOUT_DIR)/vt_share.txt: $(LAYOUT_DIR)/3_place.v scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $< > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
 
-test: ci_flow check_floorplan_fails
+vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
+	if $(PYTHON) scripts/vt_share.py tests/cases/vt_share_over.v; then \
+		echo "the Vt share check passed a netlist over the share"; exit 1; \
+	else echo "the Vt share check failed on the bad netlist, as it must"; fi
+
+# Continuous integration: the flow through placement, whose stage fails on an unconstrained
+# endpoint, a constraint that matches nothing or an unconnected supply, then the floorplan
+# and Vt checks.
+ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
+
+# The test command of the README
+test:
+	scripts/run_tests.sh

@@ -8,13 +8,14 @@ read_lef $platform_dir/lef/fakeregfile_32x46.lef
 read_def $::env(PICTURE_DEF)
 
 set stem [file rootname $::env(PICTURE_PNG)]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
 
 # Cells, memories and pins, without the supply grid
 set hidden {}
 foreach control {"Nets/Power" "Nets/Ground"} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1400 {*}$hidden $::env(PICTURE_PNG)
+save_image -width $width {*}$hidden $::env(PICTURE_PNG)
 
 # Wire demand from the placement (RUDY)
-save_image -width 1400 -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} ${stem}_congestion.png
+save_image -width $width -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} ${stem}_congestion.png

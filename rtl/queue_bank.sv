@@ -135,6 +135,7 @@ module queue_bank
     logic                 src1_ready_next;
 
     // dispatch fields
+    // Two gates of at most 16 flops each keep the entry gates at x2 drive.
     clock_gate #(
       .DRIVE(2)
     ) u_source_gate (

@@ -37,5 +37,22 @@ period, no worse than -55 ps) with margin, before any SLVT. The worst hold
 path is ``scan_in[7]`` into an AXI flop with ideal clocks; hold is repaired
 after the clock tree.
 
-Not checked in this run: clock tree (see the trial tree), routing, hold after
-repair, the fast corner.
+Trial clock tree
+----------------
+
+A trial tree from the southwest corner on this placement (run cts-trial-2),
+with clock wires estimated on M5 and LVT buffers, and each payload macro's
+clock pin hung on a leaf of the register tree near it:
+
+=========================================  ========  =====
+figure at the entry arrays (4,128 flops)   measured  limit
+=========================================  ========  =====
+insertion, latest                          266.6 ps  350
+insertion, earliest                        245.4 ps
+skew                                       21.1 ps   80
+=========================================  ========  =====
+
+The macros' clock pins land from 236 to 280 ps against 254 to 259 ps at the
+registers near them. With propagated clocks no endpoint fails setup.
+
+Not checked in this run: routing, hold after repair, the fast corner.

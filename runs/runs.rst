@@ -14,6 +14,7 @@ place-1        (a)      placement       -130.3    -14.28     not run     not run
 cts-trial-1    (a)      trial tree      -166.7    -25.64     not run     not run   not run  7,945 design  `place-1`_
 synth-2        14fb610  synthesis       +12 (b)   0 (b)      not run     not run   not run  6,500 cells   `synth-2`_
 place-2        789d83c  placement       +61.1     0          -8.5        not run   not run  7,508 design  `place-2`_
+cts-trial-2    789d83c  trial tree      0 (c)     0          not run     not run   not run  7,637 design  `place-2`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -22,6 +23,9 @@ multiplier and the occupancy adder in the decision cycle.
 
 (b) The synthesis estimate of the layout (wires by fan-out, buffers left to
 layout), not a placed figure.
+
+(c) No failing endpoint with the trial tree's propagated clocks; the tree is a
+measurement of insertion and skew, not the final tree.
 
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.

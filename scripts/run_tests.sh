@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# The project's test command: each step runs in turn, and the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${TEST_THREADS:-8}
+logs=build/test
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED, last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log" | sed 's/^/   /'
+    fi
+}
+
+# Specification limits, design description and testbench on the RTL
+step signoff_function signoff run signoff/issue_queue.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Synthesis and layout through placement, with the flow's own checks
+step flow make ci_flow TOOL_THREADS=4
+
+# The placed netlist against the RTL
+step equivalence make eqcheck EQ_NETLIST=build/layout/3_place.v EQ_NAME=place EQ_LAYOUT=1
+
+# Constraints and taps on the placed layout
+step signoff_early signoff run signoff/issue_queue.toml -j "$threads" --early build/layout/3_place.def --out build/signoff/ci_early
+
+# The project's own checks fail on bad inputs
+step floorplan_check_fails make check_floorplan_fails
+step vt_share_fails make vt_share_fails
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
