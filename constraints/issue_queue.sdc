@@ -126,22 +126,23 @@ set_output_delay {*}$axi_clock -max $output_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[7]}]
 
 # Resets
-# rst_n is asserted asynchronously and released through the reset synchronizers of both domains.
-# We bound its spread to one core period so that every domain sees the assertion within a cycle.
+# rst_n is asserted asynchronously and released through the core reset synchronizer. We bound it
+# to one core period so that the whole core domain is in reset from the next clk edge.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # rst_n has no clock of its own, so it has no hold relation to check.
 set_false_path -hold -from [get_ports rst_n]
 
-# s_axi_aresetn is asserted asynchronously and released through the aclk reset synchronizer.
-# We bound it to one aclk period so that the register port goes idle within a cycle.
+# s_axi_aresetn is asserted asynchronously and released through the aclk reset synchronizer. We
+# bound it to one aclk period so that the register port is idle from the next aclk edge.
 set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] $axi_period
 # s_axi_aresetn has no clock of its own, so it has no hold relation to check.
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Clock domain crossings
-# clk and aclk are asynchronous. Request, acknowledge and the core reset copy cross through two-flop
-# synchronizers, and address, data and read data are held stable while the request is high. The held
-# bus is sampled two destination cycles after its request, so one core period bounds its skew.
+# clk and aclk are asynchronous. Request, acknowledge and the core reset flag cross through two-flop
+# synchronizers. Address and write data are held while the request is high, and read data while the
+# acknowledge is high, and each is sampled two destination cycles after its level changes, so one
+# core period bounds their skew with room to spare.
 set_max_delay -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk] $core_period
 # Hold between asynchronous clocks has no meaning, since their edges take every relative phase.
