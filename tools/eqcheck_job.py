@@ -72,9 +72,10 @@ def main():
     with open(os.path.join(inputs, TOP + ".v"), "w") as copy:
         copy.write(netlist)
 
+    libs = [os.path.realpath(lib) for lib in args.libs]
+
     # Synthesis drops registers that nothing reads, so registers are compared free rather than
     # paired by name, and the reference may power up in any state.
-    libs = [os.path.realpath(lib) for lib in args.libs]
     lines = [
         "input_paths:",
         "  - ['in/reference.v', 'in/reference.v.boxes']",

@@ -1,5 +1,4 @@
-# Synthesis of issue_queue at the slow corner, run from the repository root:
-#   gatesyn tools/synth.tcl [FILE_LIST] [OUT_DIR]
+# Synthesis of issue_queue at the slow corner, run from the repository root
 
 set file_list [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rtl/rtl.f"}]
 set out_dir [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
@@ -39,29 +38,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-set sources {}
-set include_dirs {}
-set list_dir [file dirname $file_list]
 set handle [open $file_list r]
+set sources {}
 foreach line [split [read $handle] "\n"] {
   regsub {(//|#).*$} $line {} line
-  foreach word $line {
-    if {[regexp {^\+incdir\+(.+)$} $word -> dirs]} {
-      lappend include_dirs {*}[split [string trimright $dirs +] +]
-    } else {
-      lappend sources $word
-    }
-  }
+  lappend sources {*}$line
 }
 close $handle
 if {![llength $sources]} {
   error "$file_list names no source"
 }
-set read_options [list -top $top]
-foreach dir $include_dirs {
-  lappend read_options -include $dir
-}
-read_rtl {*}$read_options $sources
+read_rtl -top $top $sources
 
 # Constraints
 set SIGNOFF_MODE func
@@ -73,7 +60,7 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-# Build
+# Synthesis
 file mkdir $out_dir/reports $out_dir/reference
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v
