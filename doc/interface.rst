@@ -550,8 +550,10 @@ once the AXI side is idle and is served normally.
 Test mode
 ---------
 
-With ``test_mode`` high the reset synchronizers pass ``rst_n`` and
-``s_axi_aresetn`` straight through, so the tester controls reset directly.
+With ``test_mode`` high, ``rst_n`` and ``s_axi_aresetn`` assert their resets
+straight from the pin, with no clock edge, so the tester controls reset
+directly. The release still passes the two synchronizer flops, so the reset
+ends two clock edges after the pin rises.
 With ``scan_en`` high every clock gate passes its clock and the scan flops
 shift from ``scan_in`` to ``scan_out`` in eight chains. Chain 7 holds the
 ``s_axi_aclk`` flops, chains 0 to 6 the ``clk`` flops. In ``shift`` mode both

@@ -362,8 +362,8 @@ still complete a transfer at that edge. ``disp_ready`` and the AXI ready and
 valid outputs therefore pass one AND gate with the reset of their domain.
 
 **Test.** In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks
-run at 100 MHz, and ``test_mode`` passes both resets straight through their
-synchronizers. There are eight scan chains. The ``aclk`` flops are on chain 7
+run at 100 MHz, and ``test_mode`` lets both reset pins assert their resets
+directly, while the release still passes the synchronizer flops. There are eight scan chains. The ``aclk`` flops are on chain 7
 and the ``clk`` flops are spread over chains 0 to 6, so no chain crosses a
 clock domain. With about 7,000 flops (see `Idle power`_) a ``clk`` chain is
 about 1,000 flops long.

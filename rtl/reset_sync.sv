@@ -19,7 +19,10 @@ module reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // In test mode the pin asserts the reset at once, so scan controls it directly.
+  // We write an AND rather than a multiplexer because synthesis builds a
+  // multiplexer with a consensus term that keeps the raw pin on the reset net
+  // even with test_mode held low.
+  assign rst_n_out = stage2 & (rst_n_in | !test_mode);
 
 endmodule

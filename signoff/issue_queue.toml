@@ -29,3 +29,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Unread register-port bits
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are 32-bit aligned, so address bits 1:0 are ignored, and no writable register is wider than 16 bits, so the upper data half and its strobes are never stored"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.req", "u_registers.ack", "u_registers.core_reset_flag"]
+reason = "the request, the acknowledge and the core reset flag are levels of a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.req_addr", "u_axi.req_wdata", "u_axi.req_write", "u_axi.req_wstrb"]
+reason = "held stable while the request is high; the core side uses them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_rdata"]
+reason = "held stable while the acknowledge is high; the register port captures it only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin, asserted at once and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset_sync.stage1", "u_axi_reset_sync.stage2"]
+modes = ["func"]
+reason = "the register port reset pin, asserted at once and released through the aclk reset synchronizer"
