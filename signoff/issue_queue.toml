@@ -1,6 +1,10 @@
 include = "signoff/issue_queue.limits.toml"
 design = "design.json"
 
+# The constraint audit searches from each of about 1,100 input bits, which takes over an hour
+# a mode and corner at this size.
+patience = 3
+
 [files]
 synth = "build/synth/issue_queue.v"
 def = "build/layout/6_final.def"
