@@ -118,8 +118,7 @@ module queue_bank
   assign write_entry = lowest_free & {ENTRIES{write}};
 
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
-    logic                 source_clk;
-    logic                 destination_clk;
+    logic                 entry_clk;
     logic                 entry_valid;
     logic                 entry_granted;
     logic                 entry_src0_ready;
@@ -135,35 +134,23 @@ module queue_bank
     logic                 src1_ready_next;
 
     // dispatch fields
-    // Two gates of at most 16 flops each keep the entry gates at x2 drive.
+    // One gate for all 26 fields keeps the number of gates on the free-running
+    // clock down, since each costs clock power in every cycle even when idle.
     clock_gate #(
-      .DRIVE(2)
-    ) u_source_gate (
+      .DRIVE(4)
+    ) u_entry_gate (
       .clk(clk),
       .enable(write_entry[i]),
       .test_enable(scan_en),
       .reset(reset),
-      .gated_clk(source_clk)
+      .gated_clk(entry_clk)
     );
 
-    clock_gate #(
-      .DRIVE(2)
-    ) u_destination_gate (
-      .clk(clk),
-      .enable(write_entry[i]),
-      .test_enable(scan_en),
-      .reset(reset),
-      .gated_clk(destination_clk)
-    );
-
-    always_ff @(posedge source_clk) begin
+    always_ff @(posedge entry_clk) begin
       entry_src0_valid <= write_src0_valid;
       entry_src0_tag <= write_src0_tag;
       entry_src1_valid <= write_src1_valid;
       entry_src1_tag <= write_src1_tag;
-    end
-
-    always_ff @(posedge destination_clk) begin
       entry_kind <= write_kind;
       entry_dst_valid <= write_dst_valid;
       entry_dst_tag <= write_dst_tag;
