@@ -321,7 +321,7 @@ proc is_register {inst} {
   regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
 }
 
-# The scan flop whose SI the net reaches, straight or through repair buffers
+# The scan flop whose SI the net reaches, straight or through repair buffers and inverters
 proc next_in_chain {net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
@@ -332,7 +332,7 @@ proc next_in_chain {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $cell
         }
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[$cell getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
           set out [[$cell findITerm Y] getNet]
           if {$out ne "NULL"} {
             lappend buffered $out
@@ -406,7 +406,7 @@ if {$stitched == 0} {
         }
         foreach iterm [$net getITerms] {
           set cell [$iterm getInst]
-          if {[$iterm isInputSignal] && [regexp {^BUF} [[$cell getMaster] getName]]} {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
             lappend buffered [[$cell findITerm Y] getNet]
           }
         }
@@ -440,7 +440,7 @@ if {$stitched == 0} {
   set core_lengths [lrange $lengths 0 6]
   if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
     set ok 0
-    set detail "chains 0 to 6 are unbalanced"
+    set detail "chains 0 to 6 are unbalanced: [join $core_lengths { }]"
   }
   if {$detail eq ""} {
     set detail "lengths [join $lengths {, }]"
@@ -461,7 +461,7 @@ if {$stitched == 0} {
         set cell [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SE" && [regexp {^SDFH} [[$cell getMaster] getName]]} {
           incr reached
-        } elseif {[regexp {^BUF} [[$cell getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
           lappend next [[$cell findITerm Y] getNet]
         }
       }
