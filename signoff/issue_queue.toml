@@ -5,10 +5,15 @@ design = "design.json"
 # a mode and corner at this size.
 patience = 3
 
+# Where the netlist and the layout are read from; a run on a frozen copy sets these with -D.
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/issue_queue.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$synth_dir/issue_queue.v"
+def = "$layout_dir/6_final.def"
+gds = "$layout_dir/6_final.gds"
 
 # Modes
 
