@@ -51,8 +51,8 @@ EQ_DIR := build/eqcheck/$(EQ_NAME)
 EQ_REFERENCE := $(if $(filter 1,$(EQ_LAYOUT)),$(SYNTH_DIR)/reference_scan/issue_queue.v,$(SYNTH_DIR)/reference/issue_queue.v)
 EQ_LIBS := $(call cell_libs,LVT RVT SLVT) $(MACRO_LIB)
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(EQ_REFERENCE)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(EQ_REFERENCE)
 	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --reference $(EQ_REFERENCE) \
 		--hints $(SYNTH_DIR)/stages --work $(EQ_DIR) --wall $(EQ_WALL_S) --threads $(TOOL_THREADS) \
 		$(if $(filter 1,$(EQ_LAYOUT)),--layout) $(EQ_LIBS)
@@ -61,3 +61,10 @@ eqcheck: $(EQ_NETLIST) $(EQ_REFERENCE)
 
 # Layout: one stage script in a session of its own, with its log beside the database
 run_layout = $(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# The project's own checks: a layout session for each script, and four-state simulation of
+# our own benches, as $(call simulate,TOP,FILES,PLUSARGS,LOG). RTL runs take the local ICG
+# model, and netlists take the kit's cell models without timing.
+run_check = $(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+simulate = $(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
+simulate_netlist = $(POPPY) sim -nospecify --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
