@@ -13,7 +13,7 @@ STAMP := scripts/stamp.sh
 KIT_SCRIPTS := flow/kit.tcl flow/scan.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan pdn place cts_trial picture check_floorplan check_floorplan_fails vt_share_fails ci_flow test FORCE
+.PHONY: floorplan pdn place cts_trial cts route final gds layout signoff picture check_floorplan check_floorplan_fails vt_share_fails ci_flow test FORCE
 
 # Layout stages
 # Each stage saves a database and is redone only when the content of its inputs changes:
@@ -22,6 +22,11 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts_trial: $(LAYOUT_DIR)/4_cts_trial.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+layout: gds
 
 $(LAYOUT_DIR)/1_floorplan.stamp: $(NETLIST) flow/floorplan.tcl $(KIT_SCRIPTS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
@@ -49,7 +54,45 @@ $(LAYOUT_DIR)/4_cts_trial.stamp: $(LAYOUT_DIR)/3_place.odb flow/cts_trial.tcl fl
 $(LAYOUT_DIR)/4_cts_trial.odb: $(LAYOUT_DIR)/4_cts_trial.stamp
 	$(call run_layout,flow/cts_trial.tcl,$(LAYOUT_DIR)/4_cts_trial.log)
 
+$(LAYOUT_DIR)/4_cts.stamp: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl flow/kit.tcl $(SDC) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.stamp
+	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
+
+$(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/timing.tcl flow/kit.tcl $(SDC) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.stamp
+	$(call run_layout,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
+
+$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/timing.tcl flow/kit.tcl $(SDC) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp
+	$(call run_layout,flow/final.tcl,$(LAYOUT_DIR)/6_final.log)
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
+
 FORCE:
+
+# GDS of the routed layout, merged by KLayout with the cells' own layouts. The payload
+# macros have no layout in the kit and stay empty cells.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/6_final_gds.stamp: $(LAYOUT_DIR)/6_final.def flow/gds.py FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.stamp
+	$(PYTHON) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+		--black-box '^fakeregfile_' --top issue_queue --out $@.part > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/6_final_gds.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $(LAYOUT_DIR)/6_final_gds.log
 
 # Pictures of the placed layout and its wire demand, drawn by the open OpenROAD
 picture: $(LAYOUT_DIR)/3_place.png
@@ -96,6 +139,182 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 # and Vt checks.
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
+# Sign-off of the whole block, from the netlist through the routed layout and its GDS
+signoff: synth layout
+	signoff run signoff/issue_queue.toml
+
 # The test command of the README
 test:
 	scripts/run_tests.sh
+
+# Own checks
+# Each check covers a target that the sign-off command does not measure. It keeps its log and
+# result in build/checks, prints its summary line, and passes only on a clean exit with a PASS
+# line. Each has a twin ending in _fails that runs it on a bad input from tests/cases, which it
+# must fail.
+OWN_CHECKS := scan_shift unknown_outputs utilization clock_tree idle_power
+.PHONY: own_checks $(OWN_CHECKS) $(addsuffix _fails,$(OWN_CHECKS))
+
+CHECKS_DIR := build/checks
+FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+FINAL_SPEF := $(CHECKS_DIR)/issue_queue.spef
+KIT_CELLS := $(CHECKS_DIR)/cells/kit_cells.v
+RTL_MODELS := models/fakeregfile_32x46.sv tb/kit_models/asap7_icg.sv
+BENCH_FILES := tb/iq_model.sv tb/issue_queue_tb.sv
+
+own_checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# $(call verdict,LOG,RESULT) follows the command of a check. It keeps the summary lines in
+# RESULT, prints them, and fails unless the command exited cleanly with a PASS and no FAIL.
+verdict = status=$$?; grep -E "^(PASS|FAIL|INFO) " $(1) > $(2) || tail -20 $(1); cat $(2); \
+	[ $$status -eq 0 ] && grep -q "^PASS " $(2) && ! grep -q "^FAIL " $(2)
+
+# $(call must_fail,LOG,RESULT,WHAT) is the same for a bad input, which must end in a FAIL line
+# of the check itself rather than in a crash.
+must_fail = if ( $(call verdict,$(1),$(2)) ); then echo "the check passed $(3)"; exit 1; fi; \
+	grep -q "^FAIL " $(2) || { echo "the check did not run on $(3)"; exit 1; }; \
+	echo "the check failed on $(3), as it must"
+
+# A copy of the routed layout broken by a case script, as CASE.odb and CASE.v
+$(CHECKS_DIR)/%_fails/case.odb: $(FINAL_DB) scripts/layout_case.tcl tests/cases/*.tcl
+	mkdir -p $(dir $@)
+	CHECK_DB=$(FINAL_DB) CHECK_CASE=$(CASE_SCRIPT) CASE_DB=$@ $(call run_check,scripts/layout_case.tcl,$(dir $@)case.log) \
+		|| { tail -20 $(dir $@)case.log; exit 1; }
+
+$(CHECKS_DIR)/%_fails/case.v: $(CHECKS_DIR)/%_fails/case.odb ;
+
+# Kit cell models in every Vt, with our model of the payload macro, for netlist simulation
+$(KIT_CELLS): scripts/kit_cell_models.py models/fakeregfile_32x46.sv
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/kit_cell_models.py --kit-dir $(PLATFORM_DIR)/verilog/stdcell \
+		--macro models/fakeregfile_32x46.sv --out $@
+
+# Parasitics of the routed layout
+$(FINAL_SPEF): $(FINAL_DB) scripts/extract_parasitics.tcl
+	mkdir -p $(dir $@)
+	CHECK_DB=$< CHECK_SPEF=$@.part $(call run_check,scripts/extract_parasitics.tcl,$(CHECKS_DIR)/extract.log) \
+		|| { tail -20 $(CHECKS_DIR)/extract.log; exit 1; }
+	mv $@.part $@
+
+# Scan shift through all eight chains of the routed netlist, with the length and polarity of
+# each chain traced from the database
+$(CHECKS_DIR)/scan/chains.args: $(FINAL_DB) scripts/scan_chains.tcl
+	mkdir -p $(dir $@)
+	CHECK_DB=$< CHECK_OUT=$(dir $@) $(call run_check,scripts/scan_chains.tcl,$(dir $@)chains.log) \
+		|| { tail -20 $(dir $@)chains.log; exit 1; }
+
+scan_shift: $(CHECKS_DIR)/scan/chains.args $(KIT_CELLS) $(FINAL_NETLIST) tests/scan_shift_tb.sv
+	@$(call simulate_netlist,scan_shift_tb,$(KIT_CELLS) $(FINAL_NETLIST) tests/scan_shift_tb.sv,$$(cat $<),$(CHECKS_DIR)/scan_shift.log); \
+		$(call verdict,$(CHECKS_DIR)/scan_shift.log,$(CHECKS_DIR)/scan_shift.txt)
+
+scan_shift_fails: CASE_SCRIPT := tests/cases/scan_enable_stuck.tcl
+scan_shift_fails: $(CHECKS_DIR)/scan_shift_fails/case.odb $(KIT_CELLS) tests/scan_shift_tb.sv
+	@CHECK_DB=$< CHECK_OUT=$(dir $<) $(call run_check,scripts/scan_chains.tcl,$(dir $<)chains.log) \
+		|| { tail -20 $(dir $<)chains.log; exit 1; }
+	@$(call simulate_netlist,scan_shift_tb,$(KIT_CELLS) $(dir $<)case.v tests/scan_shift_tb.sv,$$(cat $(dir $<)chains.args),$(dir $<)scan_shift.log); \
+		$(call must_fail,$(dir $<)scan_shift.log,$(dir $<)scan_shift.txt,a netlist with a stuck scan enable)
+
+# Control outputs after both resets, in four states, on the RTL, the synthesized netlist and the
+# routed netlist
+UNKNOWN_DIR := $(CHECKS_DIR)/unknown_outputs
+
+$(UNKNOWN_DIR)/rtl.log: $(RTL_FILES) $(RTL_MODELS) tests/reset_known_tb.sv
+	mkdir -p $(dir $@)
+	$(call simulate,reset_known_tb,$(RTL_FILES) $(RTL_MODELS) tests/reset_known_tb.sv,,$@)
+
+$(UNKNOWN_DIR)/synthesized.log: $(SYNTH_NETLIST) $(KIT_CELLS) tests/reset_known_tb.sv
+	mkdir -p $(dir $@)
+	$(call simulate_netlist,reset_known_tb,$(KIT_CELLS) $(SYNTH_NETLIST) tests/reset_known_tb.sv,,$@)
+
+$(UNKNOWN_DIR)/routed.log: $(FINAL_NETLIST) $(KIT_CELLS) tests/reset_known_tb.sv
+	mkdir -p $(dir $@)
+	$(call simulate_netlist,reset_known_tb,$(KIT_CELLS) $(FINAL_NETLIST) tests/reset_known_tb.sv,,$@)
+
+$(CHECKS_DIR)/unknown_outputs_fails/routed.log: $(CHECKS_DIR)/unknown_outputs_fails/case.v $(KIT_CELLS) tests/reset_known_tb.sv
+	$(call simulate_netlist,reset_known_tb,$(KIT_CELLS) $< tests/reset_known_tb.sv,,$@)
+
+# $(call unknown_summary,DIR,DESIGNS) adds up the unknown outputs of each design's run.
+unknown_summary = total=0; detail=""; \
+	for design in $(2); do \
+		count=$$(sed -n "s/^FIGURE unknown_control_outputs //p" $(1)/$$design.log); \
+		if [ -z "$$count" ]; then echo "FAIL unknown_outputs the $$design run printed no figure"; tail -5 $(1)/$$design.log; count=1; fi; \
+		names=$$(sed -n "s/^unknown: //p" $(1)/$$design.log | tr "\n" " " | sed "s/ $$//"); \
+		total=$$((total + count)); detail="$$detail, $$design $$count$${names:+ ($$names)}"; \
+	done; \
+	if [ $$total -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict unknown_outputs unknown_control_outputs $$total ($${detail\#, })"
+
+unknown_outputs: $(UNKNOWN_DIR)/rtl.log $(UNKNOWN_DIR)/synthesized.log $(UNKNOWN_DIR)/routed.log
+	@($(call unknown_summary,$(UNKNOWN_DIR),rtl synthesized routed)) > $(UNKNOWN_DIR)/summary.log; \
+		$(call verdict,$(UNKNOWN_DIR)/summary.log,$(CHECKS_DIR)/unknown_outputs.txt)
+
+unknown_outputs_fails: CASE_SCRIPT := tests/cases/ready_input_open.tcl
+unknown_outputs_fails: $(CHECKS_DIR)/unknown_outputs_fails/routed.log
+	@($(call unknown_summary,$(dir $<),routed)) > $(dir $<)summary.log; \
+		$(call must_fail,$(dir $<)summary.log,$(dir $<)unknown_outputs.txt,a netlist whose ready register has an open input)
+
+# Utilization of the routed layout
+utilization: $(FINAL_DB) scripts/check_utilization.tcl
+	@CHECK_DB=$< $(call run_check,scripts/check_utilization.tcl,$(CHECKS_DIR)/utilization.log); \
+		$(call verdict,$(CHECKS_DIR)/utilization.log,$(CHECKS_DIR)/utilization.txt)
+
+utilization_fails: $(FINAL_DB) scripts/check_utilization.tcl tests/cases/utilization_grown.tcl
+	@CHECK_DB=$< CHECK_CASE=tests/cases/utilization_grown.tcl $(call run_check,scripts/check_utilization.tcl,$(CHECKS_DIR)/utilization_fails.log); \
+		$(call must_fail,$(CHECKS_DIR)/utilization_fails.log,$(CHECKS_DIR)/utilization_fails.txt,a layout grown by 3% of the core)
+
+# Clock insertion and skew at the entry arrays, judged at the slow corner and reported at the fast
+clock_tree: $(FINAL_DB) $(FINAL_SPEF) scripts/check_clock_tree.tcl
+	@CHECK_CORNER=fast CHECK_DB=$< CHECK_SPEF=$(FINAL_SPEF) $(call run_check,scripts/check_clock_tree.tcl,$(CHECKS_DIR)/clock_tree_fast.log) \
+		&& grep -q "^INFO clock_tree fast " $(CHECKS_DIR)/clock_tree_fast.log || { tail -20 $(CHECKS_DIR)/clock_tree_fast.log; exit 1; }
+	@CHECK_CORNER=slow CHECK_DB=$< CHECK_SPEF=$(FINAL_SPEF) $(call run_check,scripts/check_clock_tree.tcl,$(CHECKS_DIR)/clock_tree_slow.log); \
+		status=$$?; cat $(CHECKS_DIR)/clock_tree_slow.log $(CHECKS_DIR)/clock_tree_fast.log > $(CHECKS_DIR)/clock_tree.log; \
+		(exit $$status); $(call verdict,$(CHECKS_DIR)/clock_tree.log,$(CHECKS_DIR)/clock_tree.txt)
+
+clock_tree_fails: $(FINAL_DB) $(FINAL_SPEF) scripts/check_clock_tree.tcl tests/cases/entry_clock_detour.tcl
+	@CHECK_CORNER=slow CHECK_DB=$< CHECK_SPEF=$(FINAL_SPEF) CHECK_CASE=tests/cases/entry_clock_detour.tcl \
+		$(call run_check,scripts/check_clock_tree.tcl,$(CHECKS_DIR)/clock_tree_fails.log); \
+		$(call must_fail,$(CHECKS_DIR)/clock_tree_fails.log,$(CHECKS_DIR)/clock_tree_fails.txt,a layout with one entry register behind a detour)
+
+# Idle standard-cell power against full load, from gate-level activity of the routed netlist.
+# The testbench run TEST first gives its window (FIGURE TEST_start_ns and TEST_end_ns), and a
+# second run of the same seed under tests/power_window_tb.sv dumps that window.
+POWER_DIR := $(CHECKS_DIR)/power
+VCD_SCOPE := power_window_tb/bench/dut
+
+# $(call power_window,NETLIST,TEST,DIR) writes DIR/TEST.vcd.
+define power_window
+$(call simulate_netlist,issue_queue_tb,$(KIT_CELLS) $(1) $(BENCH_FILES),+test=$(2),$(3)/$(2)_run.log) \
+	|| { tail -20 $(3)/$(2)_run.log; exit 1; }
+grep -q "^BENCH PASS" $(3)/$(2)_run.log || { echo "FAIL idle_power the $(2) run failed"; tail -5 $(3)/$(2)_run.log; exit 1; }
+from=$$(sed -n "s/^FIGURE $(2)_start_ns //p" $(3)/$(2)_run.log); \
+	to=$$(sed -n "s/^FIGURE $(2)_end_ns //p" $(3)/$(2)_run.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL idle_power the $(2) run printed no window"; exit 1; }; \
+	$(call simulate_netlist,power_window_tb,$(KIT_CELLS) $(1) $(BENCH_FILES) tests/power_window_tb.sv,+test=$(2) +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$(3)/$(2).vcd.part,$(3)/$(2)_window.log) \
+		|| { tail -20 $(3)/$(2)_window.log; exit 1; }; \
+	grep -q "^WINDOW dumped $$from to $$to ns" $(3)/$(2)_window.log && ! grep -q "^BENCH FAIL" $(3)/$(2)_window.log \
+		|| { echo "FAIL idle_power the dumping run of $(2) failed"; tail -5 $(3)/$(2)_window.log; exit 1; }
+mv $(3)/$(2).vcd.part $(3)/$(2).vcd
+endef
+
+$(POWER_DIR)/%.vcd: $(FINAL_NETLIST) $(KIT_CELLS) $(BENCH_FILES) tests/power_window_tb.sv
+	mkdir -p $(dir $@)
+	$(call power_window,$(FINAL_NETLIST),$*,$(POWER_DIR))
+
+idle_power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd $(FINAL_DB) $(FINAL_SPEF) scripts/idle_power.tcl
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd \
+		VCD_SCOPE=$(VCD_SCOPE) $(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power.log); \
+		$(call verdict,$(CHECKS_DIR)/idle_power.log,$(CHECKS_DIR)/idle_power.txt)
+
+# The bad input keeps every bank clock gate open, and its idle window is set against the
+# full load of the routed netlist.
+$(CHECKS_DIR)/idle_power_fails/idle.vcd: $(CHECKS_DIR)/idle_power_fails/case.v $(KIT_CELLS) $(BENCH_FILES) tests/power_window_tb.sv
+	$(call power_window,$<,idle,$(dir $@))
+
+idle_power_fails: CASE_SCRIPT := tests/cases/bank_gates_open.tcl
+idle_power_fails: $(POWER_DIR)/workload.vcd $(CHECKS_DIR)/idle_power_fails/idle.vcd $(FINAL_DB) $(FINAL_SPEF) scripts/idle_power.tcl
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd \
+		IDLE_VCD=$(CHECKS_DIR)/idle_power_fails/idle.vcd VCD_SCOPE=$(VCD_SCOPE) \
+		$(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power_fails.log); \
+		$(call must_fail,$(CHECKS_DIR)/idle_power_fails.log,$(CHECKS_DIR)/idle_power_fails.txt,an idle window with the bank clock gates held open)

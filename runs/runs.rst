@@ -15,6 +15,12 @@ cts-trial-1    (a)      trial tree      -166.7    -25.64     not run     not run
 synth-2        14fb610  synthesis       +12 (b)   0 (b)      not run     not run   not run  6,500 cells   `synth-2`_
 place-2        789d83c  placement       +61.1     0          -8.5        not run   not run  7,508 design  `place-2`_
 cts-trial-2    789d83c  trial tree      0 (c)     0          not run     not run   not run  7,637 design  `place-2`_
+cts-1          (d)      clock tree (e)  +33.2     0          +12.0       not run   not run  7,810 design  `cts-1`_
+route-1        (d)      GDS             +25.4     0          +11.6       0         0 (f)    7,917 design  `route-1`_
+route-2        (g)      GDS             +55.2     0          +8.2        0         0 (f)    7,853 design  `route-1`_
+route-3        (h)      GDS             +35.7     0          +10.4       0         0 (i)    7,894 design  `route-1`_
+route-4        (j)      GDS             +49.7     0          +10.1       0         0 (f)    7,762 design  `route-1`_
+route-5        (k)      GDS             ROUTE5S   0          ROUTE5H     0         0 (f)    7,840 design  `route-1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -27,6 +33,30 @@ layout), not a placed figure.
 (c) No failing endpoint with the trial tree's propagated clocks; the tree is a
 measurement of insertion and skew, not the final tree.
 
+(d) The working tree after commit 29e3274, with the clock-tree, routing and
+final stages not yet committed.
+
+(e) The flow's own figures on placement estimates after the tree: setup at the
+slow corner, hold at the fast corner. The routed rows give the sign-off's
+figures on parasitics extracted afresh, setup at SS and hold at FF.
+
+(f) The detailed router's own check and the sign-off's routing check. The
+KLayout DRC deck was not run on this run's GDS.
+
+(g) The working tree after commit 94b52bc, on the same netlist as route-1.
+
+(h) The working tree after commit 4ef8bda, with the netlist synthesized again
+from that commit's constraints.
+
+(i) The router's check, and the sign-off's DRC on the GDS: no marker beyond the
+rules that stock blocks break (41 of the die's 204 windows), with LVS clean.
+
+(j) The working tree after commit ea925df, with the netlist synthesized again
+from that commit's RTL.
+
+(k) The working tree after commit de65b94, on route-4's netlist, with the stage
+scripts held to OpenROAD's commands.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -34,3 +64,5 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _place-1: place-1.rst
 .. _synth-2: synth-2.rst
 .. _place-2: place-2.rst
+.. _cts-1: cts-1.rst
+.. _route-1: route-1.rst

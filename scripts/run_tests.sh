@@ -32,7 +32,7 @@ step signoff_function signoff run signoff/issue_queue.toml -j "$threads" --only 
 step flow make ci_flow TOOL_THREADS=4
 
 # The placed netlist against the RTL
-step equivalence make eqcheck EQ_NETLIST=build/layout/3_place.v EQ_NAME=place EQ_LAYOUT=1
+step equivalence make equivalence EQ_NETLIST=build/layout/3_place.v EQ_NAME=place EQ_LAYOUT=1
 
 # Constraints and taps on the placed layout
 step signoff_early signoff run signoff/issue_queue.toml -j "$threads" --early build/layout/3_place.def --out build/signoff/ci_early
