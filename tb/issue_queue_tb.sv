@@ -1346,18 +1346,18 @@ module issue_queue_tb;
   endtask
 
   task automatic test_loads();
-    bit [7:0] patterns [8] = '{8'h55, 8'hAA, 8'h0F, 8'hF0, 8'h33, 8'hCC, 8'h3C, 8'hC3};
+    bit [7:0] patterns [3] = '{8'h55, 8'h33, 8'h0F};
     int       gate = 94;
     tb_op     lanes [4];
     tb_op     held [4][$];
-    tb_op   waiting [4];
-    tb_op   late [4];
-    tb_op   both;
-    tb_op   same;
-    tb_op   producer;
-    tb_op   consumer;
-    longint returned;
-    longint offered;
+    tb_op     waiting [4];
+    tb_op     late [4];
+    tb_op     both;
+    tb_op     same;
+    tb_op     producer;
+    tb_op     consumer;
+    longint   returned;
+    longint   offered;
 
     // consumers waiting in every queue
     tag_ready[80] = 1'b0;
@@ -1380,6 +1380,18 @@ module issue_queue_tb;
     expect_issue(late[1], returned + 7, "consumer offered in the cycle of the report");
     expect_issue(late[2], returned + 8, "consumer with rename's ready bit");
     expect_issue(late[3], returned + 11, "consumer offered later");
+
+    // the same on load bus 1, with the load's tag on source 1
+    tag_ready[79] = 1'b0;
+    for (int i = 0; i < 3; i++) late[i] = new_op(BRANCH, 1, 79, -1);
+    void'(push(late[0], null, null, null, now() + 2));
+    returned = now() + 1;
+    void'(push(late[1], null, null, null, returned + 1));
+    void'(push(late[2], null, null, null, returned + 2));
+    tick();
+    load_return(1, 79);
+    drain();
+    for (int i = 0; i < 3; i++) expect_issue(late[i], returned + 6 + i, "source 1 of a load consumer");
 
     // both load returns in one cycle, with different tags and with one tag
     tag_ready[81] = 1'b0;
@@ -1430,9 +1442,10 @@ module issue_queue_tb;
 
     // Every entry of every queue waits for two loads. In each bank the ops in some
     // slots leave once the bank is full and younger ops refill them, so slot order
-    // is not age order. The second pass frees the other slots and returns the two
-    // loads in the other order.
-    for (int pass = 0; pass < 2; pass++) begin
+    // is not age order. Over six passes every bank sees each bit of the slot index
+    // chosen in both polarities, so every pair of slots is seen in both age orders.
+    // The passes return the two loads in alternating order.
+    for (int pass = 0; pass < 6; pass++) begin
       tag_ready[gate] = 1'b0;
       tag_ready[gate + 1] = 1'b0;
       for (int l = 0; l < 4; l++) held[l].delete();
@@ -1440,7 +1453,7 @@ module issue_queue_tb;
         tag_ready[gate + 2] = 1'b0;
         for (int k = 0; k < 8; k++) begin
           for (int l = 0; l < 4; l++) begin
-            bit leaves = patterns[(3 * round + 5 * l) % 8][k] ^ pass[0];
+            bit leaves = patterns[(pass / 2 + round + l) % 3][k] ^ pass[0];
             if (leaves) begin
               lanes[l] = new_op(ALU, gate + 2, 2, -1);
             end else begin
@@ -1463,10 +1476,10 @@ module issue_queue_tb;
         settle();
       end
       for (int q = 0; q < 4; q++) require(model.occupancy(q) == 32, $sformatf("queue %0d is not full", q));
-      load_return(0, pass == 0 ? gate : gate + 1);
+      load_return(0, pass[0] ? gate + 1 : gate);
       tick(6);
       returned = now();
-      load_return(1, pass == 0 ? gate + 1 : gate);
+      load_return(1, pass[0] ? gate : gate + 1);
       drain();
       for (int l = 0; l < 4; l++)
         for (int i = 0; i < 32; i++) expect_issue(held[l][i], returned + 5 + i, "op of a full queue, by age");
