@@ -44,34 +44,25 @@ if {[llength $srams] != 8} {
   error "floorplan: expected 8 instances of $sram_master, found [llength $srams]"
 }
 
-# Core size
-# The clock tree, hold buffers and timing repair are allowed 10% of the standard-cell
-# area after scan, and the taps and end caps 1% of the core.
-set utilization 0.46
-set repair_allowance 0.10
-set tap_allowance 0.01
-set placed_area [expr {($cell_area + $scan_growth) * (1 + $repair_allowance) + $sram_area}]
-set core_target [expr {$placed_area / ($utilization - $tap_allowance)}]
-
-# Outline of 1.4 to 1, with the core 2.16 um inside the die so that rows and tracks
-# keep the die's origin. Core width = 1.4 (height + 2 margin) - 2 margin.
-set aspect 1.4
+# Outline, fixed at RTL freeze
+# The routed layout of the frozen RTL holds 6,935.8 um2 of cells, 86.9 um2 of taps
+# and 817.2 um2 of memories, 7,839.9 um2 in all, which at 46% needs a core of
+# 17,043 um2. With the core 2.16 um inside the die on every side, a 1.4 to 1 die
+# then has 406 rows of 0.27 um and 2,874 sites of 0.054 um: core 155.196 x 109.620 um,
+# die 159.516 x 113.940 um.
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set offset [expr {2 * $margin * ($aspect - 1)}]
-set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set rows [expr {round($core_height / $row_height)}]
+set rows 406
+set sites 2874
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set sites [expr {round(($aspect * $die_height - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, scan %.1f um2, SRAMs %.1f um2, placed with allowance %.1f um2" \
-  $cell_area $scan_growth $sram_area $placed_area]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows), utilization at the allowance %.1f%%" \
-  $die_width $die_height $core_width $core_height $rows \
-  [expr {100 * ($placed_area / ($core_width * $core_height) + $tap_allowance)}]]
+set placed_area [expr {$cell_area + $scan_growth + $sram_area}]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, SRAMs %.1f um2" $cell_area $scan_growth $sram_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows), %.1f%% of the core before the tree and repair" \
+  $die_width $die_height $core_width $core_height $rows [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -213,13 +213,16 @@ proc stitch_scan_chains {} {
     set pins_at [pin_center $scan_in]
     set order [chain_order [lindex $chains $chain] $pins_at]
 
-    # Never end on the first stage of a synchronizer
+    # Never end on the first stage of a synchronizer, and end on a flop with a
+    # synchronous reset, so that scan_out is known once reset has acted. Synthesis
+    # names the registers with a synchronous reset $_SDFF*.
     set tail [expr {[llength $order] - 1}]
-    while {$tail >= 0 && [is_first_sync_stage [lindex $order $tail] $domain]} {
+    while {$tail >= 0 && ([is_first_sync_stage [lindex $order $tail] $domain]
+                          || ![string match {*$_SDFF*} [[lindex $order $tail] getName]])} {
       incr tail -1
     }
     if {$tail < 0} {
-      error "scan: chain $chain holds only synchronizer first stages"
+      error "scan: chain $chain holds no flop with a reset that may end it"
     }
     set end_flop [lindex $order $tail]
     set order [concat [lreplace $order $tail $tail] [list $end_flop]]

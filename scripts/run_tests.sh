@@ -26,7 +26,7 @@ step() {
 }
 
 # Specification limits, design description and testbench on the RTL
-step signoff_function signoff run signoff/issue_queue.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff_function signoff run signoff/issue_queue.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Synthesis and layout through placement, with the flow's own checks
 step flow make ci_flow TOOL_THREADS=4
