@@ -445,8 +445,15 @@ core at 46% utilization                                    17,900 um2
 =========================================================  ==========
 
 At 1.4 to 1 a core of 17,900 um2 is about 158 by 113 um, which we round to 160
-by 115 um (18,400 um2, 45% utilization). The outline is provisional. At RTL
-freeze the measured cell area fixes it at 46% utilization.
+by 115 um (18,400 um2, 45% utilization). That estimate served until RTL
+freeze, when the measured area fixed the outline.
+
+The frozen RTL came out smaller than the estimate: 41,400 cells after
+synthesis and 48,700 after layout, in 6,936 um2 of standard cells, 87 um2 of
+taps and 817 um2 of macros, 7,840 um2 in all. At 46% that needs a core of
+17,043 um2. Keeping the core 2.16 um inside the die, the rows and sites give a
+core of 155.196 by 109.620 um (17,013 um2) and a die of 159.516 by 113.940 um
+(18,175 um2), which is the frozen outline.
 
 Pins
 ~~~~

@@ -21,6 +21,8 @@ route-2        (g)      GDS             +55.2     0          +8.2        0      
 route-3        (h)      GDS             +35.7     0          +10.4       0         0 (i)    7,894 design  `route-1`_
 route-4        (j)      GDS             +49.7     0          +10.1       0         0 (f)    7,762 design  `route-1`_
 route-5        (k)      GDS             ROUTE5S   0          ROUTE5H     0         0 (f)    7,840 design  `route-1`_
+signoff-1      (l)      sign-off (m)    +33.8     0          +10.4       0         0        7,917 design  `signoff-1`_
+route-6        53b914c  GDS             +39.9     0          +10.9       1 (n)     0 (f)    7,847 design  `signoff-1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -57,6 +59,19 @@ from that commit's RTL.
 (k) The working tree after commit de65b94, on route-4's netlist, with the stage
 scripts held to OpenROAD's commands.
 
+(l) route-4's layout: the RTL of commit ea925df and the layout stages of
+commit 628a907, read from a frozen copy.
+
+(m) Stopped in the constraint audit when the session ended; every other check
+finished, and only the static IR drop failed. Setup at SS and hold at FF as
+the sign-off reports them.
+
+(n) One M6 gcell edge one track over the global router's adjusted capacity,
+with free tracks left; the detailed route ended with no violation. route-6 is
+the frozen outline (die 159.516 x 113.940 um) with chains ending on reset
+flops; its own checks all pass (see the README). Its flow figures are the
+layout tool's on its own extraction, not the sign-off's.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -64,5 +79,6 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _place-1: place-1.rst
 .. _synth-2: synth-2.rst
 .. _place-2: place-2.rst
+.. _signoff-1: signoff-1.rst
 .. _cts-1: cts-1.rst
 .. _route-1: route-1.rst
