@@ -20,8 +20,8 @@ route-1        (d)      GDS             +25.4     0          +11.6       0      
 route-2        (g)      GDS             +55.2     0          +8.2        0         0 (f)    7,853 design  `route-1`_
 route-3        (h)      GDS             +35.7     0          +10.4       0         0 (i)    7,894 design  `route-1`_
 route-4        (j)      GDS             +49.7     0          +10.1       0         0 (f)    7,762 design  `route-1`_
-route-5        (k)      GDS             ROUTE5S   0          ROUTE5H     0         0 (f)    7,840 design  `route-1`_
-signoff-1      (l)      sign-off (m)    +33.8     0          +10.4       0         0        7,917 design  `signoff-1`_
+route-5        (k)      GDS             +33.8     0          +10.4       0         0 (f)    7,840 design  `signoff-1`_
+signoff-1      (l)      sign-off (m)    +33.8     0          +10.4       0         0        7,840 design  `signoff-1`_
 route-6        53b914c  GDS             +39.9     0          +10.9       1 (n)     0 (f)    7,847 design  `signoff-1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
@@ -56,11 +56,11 @@ rules that stock blocks break (41 of the die's 204 windows), with LVS clean.
 (j) The working tree after commit ea925df, with the netlist synthesized again
 from that commit's RTL.
 
-(k) The working tree after commit de65b94, on route-4's netlist, with the stage
-scripts held to OpenROAD's commands.
+(k) On route-4's netlist (RTL of commit ea925df), with the stage scripts held
+to OpenROAD's commands, as committed in 628a907 after the run.
 
-(l) route-4's layout: the RTL of commit ea925df and the layout stages of
-commit 628a907, read from a frozen copy.
+(l) route-5's layout, read from a frozen copy; route-5's slack figures are
+this run's.
 
 (m) Stopped in the constraint audit when the session ended; every other check
 finished, and only the static IR drop failed. Setup at SS and hold at FF as

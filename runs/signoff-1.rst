@@ -1,7 +1,7 @@
 signoff-1: first whole sign-off run on the routed layout
 ========================================================
 
-The sign-off command on the routed layout of route-4 (RTL of commit ea925df,
+The sign-off command on the routed layout of route-5 (RTL of commit ea925df,
 layout stages of commit 628a907, the outline still derived from the netlist:
 die 160.650 x 114.750 um), read from a frozen copy, in both modes at the slow,
 typical and fast corners, with extracted parasitics and 5% OCV.
