@@ -241,7 +241,7 @@ package iq_model_pkg;
       timer = 0;
     endfunction
 
-    // Queue helpers
+    // Queue functions
 
     function bit accepts(int q, bit [1:0] kind);
       if (kind == KIND_MUL) return q == 2;

@@ -563,7 +563,7 @@ module issue_queue_tb;
     if (disp_ready !== 1'b0) fail("disp_ready did not fall at once with rst_n");
   end
 
-  // Test helpers on the core clock
+  // Test tasks on the core clock
 
   function automatic longint now();
     return model.abs_cycle;
