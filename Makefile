@@ -139,9 +139,11 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 # and Vt checks.
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
-# Sign-off of the whole block, from the netlist through the routed layout and its GDS
+# Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
+# the project's own checks; both always run, and either failing fails the target.
 signoff: synth layout
-	signoff run signoff/issue_queue.toml
+	status=0; signoff run signoff/issue_queue.toml || status=1; \
+		$(MAKE) --no-print-directory own_checks || status=1; exit $$status
 
 # The test command of the README
 test:
