@@ -94,6 +94,29 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.stamp
 	mv $@.part $@
 	tail -1 $(LAYOUT_DIR)/6_final_gds.log
 
+# Hand-off views: abstract, a timing view for each corner in a session of its own, the
+# routed netlist, its parasitics, the applied constraints and the GDS
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/issue_queue_$(corner).lib) $(VIEWS_DIR)/issue_queue.gds \
+	$(VIEWS_DIR)/issue_queue.spef
+
+$(VIEWS_DIR)/issue_queue_%.lib: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/kit.tcl flow/timing.tcl $(SDC)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+$(VIEWS_DIR)/issue_queue.lef $(VIEWS_DIR)/issue_queue.v $(VIEWS_DIR)/issue_queue.sdc: $(VIEWS_DIR)/issue_queue_slow.lib ;
+
+$(VIEWS_DIR)/issue_queue.gds: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/issue_queue.spef: $(LAYOUT_DIR)/6_final.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 # Pictures of the placed layout and its wire demand, drawn by the open OpenROAD
 picture: $(LAYOUT_DIR)/3_place.png
 
