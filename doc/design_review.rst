@@ -195,7 +195,8 @@ for the plan as written, and *Issue queue interface* now settles each.
      - The copy is synchronized to ``aclk`` on both edges and held for at least
        eight core cycles, so a short ``rst_n`` pulse is still seen. A transfer
        accepted before the copy is seen is answered with SLVERR or done after
-       the core leaves reset.
+       the core leaves reset. This holds for an ``aclk`` period of up to about
+       4.4 ns, and the bench runs ``aclk`` at 2.222 ns only.
      - bench runs ``core_reset`` and ``axi_reset``
 
 Sound and unchecked

@@ -317,7 +317,10 @@ Both resets leave the handshake in a consistent state.
   ``rst_n`` pulse is still seen. While the AXI side sees it, it raises no ready
   output, clears its request, and answers a waiting transfer with SLVERR. A
   transfer accepted just before the core reset is seen is answered with SLVERR
-  or done after the core leaves reset.
+  or done after the core leaves reset. Because the stretch is counted in core
+  cycles (8.9 ns), this holds for an ``aclk`` period of up to about 4.4 ns,
+  which lets the synchronizer sample the flag on two edges. With a slower
+  ``aclk`` a short ``rst_n`` pulse can be missed by the AXI side.
 
 The cycle rules are in *Issue queue interface*, section Resets.
 
