@@ -164,9 +164,10 @@ package iq_model_pkg;
     bit [2:0]  fetch_delayed = '0;
     longint    stall_count [QUEUES] = '{default: 0};
 
-    // registers and counters
+    // registers and counters, each counter as the range of values it can hold
     iq_control_t control = CONTROL_RESET;
     bit [31:0]   counter [QUEUES][5];
+    bit [31:0]   counter_low [QUEUES][5];
 
     // write with an open landing cycle, between its handshake and its response
     bit        pending_write = 1'b0;
@@ -174,10 +175,18 @@ package iq_model_pkg;
     bit [31:0] pending_data = '0;
     bit [3:0]  pending_strb = '0;
     bit        write_ready_to_apply = 1'b0;
-    bit        counter_moved = 1'b0;
 
-    // register values at the start of each recent cycle
+    // A counter_clear lands in an open cycle, so the counters it clears keep two
+    // counts: every increment since the write was taken, and only those from the
+    // cycle in which the clear must already have landed.
+    bit        clear_pending = 1'b0;
+    longint    clear_deadline = -1;
+    bit [31:0] clear_high [QUEUES][5];
+    bit [31:0] clear_low [QUEUES][5];
+
+    // register values at the start of each recent cycle, and the low end of each range
     bit [31:0] register_history [HISTORY][REGISTERS];
+    bit [31:0] low_history [HISTORY][REGISTERS];
 
     // statistics for the bench
     longint issued_total = 0;
@@ -186,6 +195,7 @@ package iq_model_pkg;
     function new(int entries_per_bank = 8);
       this.entries_per_bank = entries_per_bank;
       foreach (register_history[c, r]) register_history[c][r] = 32'd0;
+      foreach (low_history[c, r]) low_history[c][r] = 32'd0;
       reset_state();
       started = 1'b0;
       abs_cycle = 0;
@@ -216,7 +226,10 @@ package iq_model_pkg;
         close_start[q] = 0;
         occupancy_sum[q] = 0;
         stall_count[q] = 0;
-        for (int c = 0; c < 5; c++) counter[q][c] = 0;
+        for (int c = 0; c < 5; c++) begin
+          counter[q][c] = 0;
+          counter_low[q][c] = 0;
+        end
       end
       mul_due_valid = '0;
       mul_due_tag = '0;
@@ -238,6 +251,7 @@ package iq_model_pkg;
       control = CONTROL_RESET;
       pending_write = 1'b0;
       write_ready_to_apply = 1'b0;
+      clear_pending = 1'b0;
       timer = 0;
     endfunction
 
@@ -406,27 +420,58 @@ package iq_model_pkg;
         register_history[slot][5 + 6 * q] = status(q);
         for (int c = 0; c < 5; c++) register_history[slot][6 + 6 * q + c] = counter[q][c];
       end
+      low_history[slot] = register_history[slot];
+      for (int q = 0; q < QUEUES; q++)
+        for (int c = 0; c < 5; c++) low_history[slot][6 + 6 * q + c] = counter_low[q][c];
     endfunction
 
-    // A read is correct when the value was held in one cycle of [first, last].
-    // STATUS[6:5] is not compared while no bank is closing.
+    function bit counter_index(int index);
+      return index >= 5 && (index - 5) % 6 != 0;
+    endfunction
+
+    // A read is correct when the value was held in one cycle of [first, last], and a
+    // counter value anywhere in its range of that cycle is held. STATUS[6:5] is not
+    // compared while no bank is closing.
     function bit read_matches(bit [11:0] addr, bit [31:0] value, longint first, longint last,
-                              output bit [31:0] example);
+                              output bit [31:0] example, output bit [31:0] example_low);
       int index = register_index(addr);
       bit [31:0] mask = 32'hFFFF_FFFF;
       example = 32'd0;
+      example_low = 32'd0;
       if (index < 0) return value == 32'd0;
       if (first < abs_cycle - HISTORY + 1) first = abs_cycle - HISTORY + 1;
       if (last > abs_cycle) last = abs_cycle;
       if (first < 0) first = 0;
       for (longint c = first; c <= last; c++) begin
         bit [31:0] held = register_history[int'(c % HISTORY)][index];
+        bit [31:0] low = low_history[int'(c % HISTORY)][index];
         mask = 32'hFFFF_FFFF;
         if (index >= 5 && (index - 5) % 6 == 0 && !held[4]) mask[6:5] = 2'b00;
         example = held;
-        if ((held & mask) == (value & mask)) return 1'b1;
+        example_low = low;
+        if (counter_index(index)) begin
+          if (value >= low && value <= held) return 1'b1;
+        end else if ((held & mask) == (value & mask)) begin
+          return 1'b1;
+        end
       end
       return 1'b0;
+    endfunction
+
+    // A counter that was read while it stood still takes the value read
+    function void settle_counter(bit [11:0] addr, bit [31:0] value, longint first);
+      int index = register_index(addr);
+      int q;
+      int c;
+      if (index < 0 || !counter_index(index)) return;
+      q = (index - 5) / 6;
+      c = (index - 5) % 6 - 1;
+      if (counter_low[q][c] == counter[q][c] || first < abs_cycle - HISTORY + 1) return;
+      for (longint k = first; k < abs_cycle; k++)
+        if (register_history[int'(k % HISTORY)][index] != counter[q][c] ||
+            low_history[int'(k % HISTORY)][index] != counter_low[q][c]) return;
+      counter[q][c] = value;
+      counter_low[q][c] = value;
     endfunction
 
     // The bench reports a write when its address and data are taken, and again when
@@ -436,17 +481,33 @@ package iq_model_pkg;
       pending_addr = addr;
       pending_data = data;
       pending_strb = strb;
-      counter_moved = 1'b0;
       write_ready_to_apply = 1'b0;
+      clear_pending = clears_counters(addr, data, strb);
+      clear_deadline = -1;
+      for (int q = 0; q < QUEUES; q++)
+        for (int c = 0; c < 5; c++) begin
+          clear_high[q][c] = 0;
+          clear_low[q][c] = 0;
+        end
     endfunction
 
+    // The write response was up at the rising edge that ended the previous cycle, so a
+    // clear landed two cycles ago at the latest. A counter may take an op in the cycle
+    // before the op leaves, so only the ops that leave from this cycle on must count.
+    function void response_seen();
+      if (clear_pending && clear_deadline < 0) clear_deadline = abs_cycle;
+    endfunction
+
+    // Without a sighting at a clk edge, the answer itself bounds the landing cycle
     function void write_answered();
       if (pending_write) write_ready_to_apply = 1'b1;
+      if (clear_pending && clear_deadline < 0) clear_deadline = abs_cycle + 1;
     endfunction
 
     function void write_abandoned();
       pending_write = 1'b0;
       write_ready_to_apply = 1'b0;
+      clear_pending = 1'b0;
     endfunction
 
     // A reset test settles an uncertain register from its read-back value
@@ -456,7 +517,11 @@ package iq_model_pkg;
 
     function void bump(int q, int which);
       if (counter[q][which] != 32'hFFFF_FFFF) counter[q][which]++;
-      counter_moved = 1'b1;
+      if (counter_low[q][which] != 32'hFFFF_FFFF) counter_low[q][which]++;
+      if (clear_pending) begin
+        clear_high[q][which]++;
+        if (clear_deadline >= 0 && abs_cycle >= clear_deadline) clear_low[q][which]++;
+      end
     endfunction
 
     // Resize controllers, evaluated from the state at the start of the cycle
@@ -818,10 +883,10 @@ package iq_model_pkg;
 
       // a register write lands at the end of this cycle
       if (pending_write && write_ready_to_apply) begin
-        if (clears_counters(pending_addr, pending_data, pending_strb)) begin
-          if (counter_moved) error("a counter changed while counter_clear had no fixed landing cycle");
-          for (int q = 0; q < QUEUES; q++)
-            for (int c = 0; c < 5; c++) counter[q][c] = 0;
+        if (clear_pending) begin
+          counter = clear_high;
+          counter_low = clear_low;
+          clear_pending = 1'b0;
         end
         control = apply_write(control, pending_addr, pending_data, pending_strb);
         pending_write = 1'b0;

@@ -532,10 +532,18 @@ module issue_queue_tb;
     foreach (read_checks[i]) begin
       read_check r = read_checks[i];
       bit [31:0] example;
+      bit [31:0] example_low;
       if (model.abs_cycle > r.last + 1) begin
-        if (!model.read_matches(r.addr, r.value, r.first, r.last, example))
-          fail($sformatf("read of 0x%03h returned 0x%08h, the register held 0x%08h (cycles %0d to %0d)",
-                         r.addr, r.value, example, r.first, r.last));
+        if (!model.read_matches(r.addr, r.value, r.first, r.last, example, example_low)) begin
+          if (example_low == example)
+            fail($sformatf("read of 0x%03h returned 0x%08h, the register held 0x%08h (cycles %0d to %0d)",
+                           r.addr, r.value, example, r.first, r.last));
+          else
+            fail($sformatf("read of 0x%03h returned 0x%08h, the counter held 0x%08h to 0x%08h (cycles %0d to %0d)",
+                           r.addr, r.value, example_low, example, r.first, r.last));
+        end else begin
+          model.settle_counter(r.addr, r.value, r.first);
+        end
       end else begin
         kept.push_back(r);
       end
@@ -760,6 +768,18 @@ module issue_queue_tb;
     if (r.accepted && model.register_index(r.addr) >= 0 && model.register_index(r.addr) < 5)
       make_uncertain(r.addr, written_value(r.addr, r.data, r.strb));
   endfunction
+
+  // The write response as it stood at the last rising edge of clk bounds the
+  // landing cycle of a write
+  bit response_at_edge = 1'b0;
+
+  always @(posedge clk) response_at_edge = s_axi_bvalid;
+
+  always @(negedge clk) begin
+    if (response_at_edge && write_now != null) begin
+      if (write_now.accepted) model.response_seen();
+    end
+  end
 
   always @(negedge s_axi_aclk) begin
     if (!s_axi_aresetn) begin
