@@ -2195,7 +2195,24 @@ module issue_queue_tb;
       foreach (targets[k]) reg_read(targets[k], value);
       reg_read(queue_register(0, 4), value);
     end
+
+    // counter_clear while every queue issues one op a cycle, then the ISSUED counters
+    // once the traffic has stopped
+    tick(40);
+    r = axi_write_start(CTRL, 32'h100);
+    axi_wait(r);
+    require(r.resp == OKAY, "the counter clear was refused");
+    tick(30);
     workload_on = 1'b0;
+    drain();
+    for (int q = 0; q < 4; q++) begin
+      bit [31:0] low = model.counter_low[q][ISSUED];
+      bit [31:0] high = model.counter[q][ISSUED];
+      require(low < high, $sformatf("queue %0d issued nothing while the clear was under way", q));
+      reg_read(queue_register(q, 4), value);
+      require(value >= low && value <= high,
+              $sformatf("ISSUED of queue %0d is %0d after the clear, expected %0d to %0d", q, value, low, high));
+    end
   endtask
 
   // Random traffic against the model
