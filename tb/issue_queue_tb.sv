@@ -1602,6 +1602,68 @@ module issue_queue_tb;
     drain();
     expect_gap(chain[0], chain[1], 1, "consumer in the same bundle");
     expect_gap(chain[1], chain[2], 1, "consumer in the next bundle");
+
+    // Every bus broadcasts in one cycle B, and four consumers are offered from B+1
+    // back to the cycle after their steer. Over the rotations each source of each
+    // lane waits for each bus. Each case runs twice, three bundles apart, so that
+    // both entries of the dispatch buffer hold the consumers.
+    for (int rotation = 0; rotation < 6; rotation++)
+      for (int behind = 0; behind < 2; behind++)
+        for (int offset = -1; offset <= (behind ? 5 : 2); offset++)
+          repeat (2) broadcast_case(rotation, offset, behind);
+  endtask
+
+  // One case: producers in queues 0 to 3 wait for a gate load and are granted in
+  // cycle B, and loads return on both ports for B. The consumers are offered in cycle
+  // B - offset, alone or behind four branches that hold the head of the buffer for
+  // four cycles, and no tag they wait for is broadcast again.
+  task automatic broadcast_case(int rotation, int offset, bit behind);
+    int       gate = 122;
+    int       tags [6];
+    int       bus_of_lane [4] = '{0, 1, 3, 2};
+    tb_op     producers [4];
+    tb_op     consumers [4];
+    tb_bundle bundle;
+    longint   start = now() + 2;
+    longint   broadcast = start + 12;
+    longint   offered = broadcast - offset;
+    longint   steered = offered + (behind ? 4 : 1);
+
+    for (int k = 0; k < 6; k++) tags[k] = 116 + k;
+    tag_ready[gate] = 1'b0;
+    tag_ready[tags[4]] = 1'b0;
+    tag_ready[tags[5]] = 1'b0;
+    for (int l = 0; l < 4; l++) producers[l] = new_op(ALU, gate, -1, tags[bus_of_lane[l]]);
+    void'(push(producers[0], producers[1], producers[2], producers[3], start));
+    for (int l = 0; l < 4; l++) consumers[l] = new_op(ALU, tags[(l + rotation) % 6], tags[(l + rotation + 3) % 6], -1);
+    if (behind)
+      void'(push(new_op(BRANCH, 1, -1, -1), new_op(BRANCH, 2, -1, -1), new_op(BRANCH, 3, 4, -1),
+                 new_op(BRANCH, -1, 5, -1), offered - 1));
+    else
+      void'(push(new_op(ALU, 1, 2, -1), null, null, null, start + 1));
+    bundle = push(consumers[0], consumers[1], consumers[2], consumers[3], offered);
+
+    // gate load in B-2, the two loads in B-1
+    tick_until(broadcast - 2);
+    load_return(0, gate);
+    tick();
+    load_return(0, tags[4]);
+    load_return(1, tags[5]);
+    drain();
+
+    require(bundle.transfer_cycle == offered,
+            $sformatf("consumers offered in cycle %0d transferred in cycle %0d", offered, bundle.transfer_cycle));
+    for (int l = 0; l < 4; l++) begin
+      require(producers[l].issue_port == bus_of_lane[l], $sformatf("producer of lane %0d left on port %0d", l,
+                                                                   producers[l].issue_port));
+      expect_issue(producers[l], broadcast + 3, "producer granted in the broadcast cycle");
+    end
+
+    // The branches share queue 3 with lane 2, so that lane is left to the model there.
+    for (int l = 0; l < 4; l++) begin
+      longint earliest = steered + 4 > broadcast + 4 ? steered + 4 : broadcast + 4;
+      if (!(behind && l == 2)) expect_issue(consumers[l], earliest, "consumer of a broadcast near its dispatch");
+    end
   endtask
 
   task automatic test_resize();
