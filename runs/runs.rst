@@ -23,6 +23,9 @@ route-4        (j)      GDS             +49.7     0          +10.1       0      
 route-5        (k)      GDS             +33.8     0          +10.4       0         0 (f)    7,840 design  `signoff-1`_
 signoff-1      (l)      sign-off (m)    +33.8     0          +10.4       0         0        7,840 design  `signoff-1`_
 route-6        53b914c  GDS             +39.9     0          +10.9       1 (n)     0 (f)    7,847 design  `signoff-1`_
+route-7        5506bd9  GDS             +33.0     0          +9.4        0         0 (f)    7,837 design  `route-7`_
+signoff-2      (o)      sign-off        +46.4     0          +8.5        0         0        7,837 design  `signoff-2`_
+bench-4        994f153  bench (p)       not run   not run    not run     not run   not run  not run       `signoff-2`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -72,6 +75,17 @@ the frozen outline (die 159.516 x 113.940 um) with chains ending on reset
 flops; its own checks all pass (see the README). Its flow figures are the
 layout tool's on its own extraction, not the sign-off's.
 
+route-7 is the first layout with the stronger supply grid over the payload
+memories, built on a new machine from a clean build folder. Its flow figures
+are the layout tool's on its own extraction.
+
+(o) route-7's layout, read from a frozen copy, with the testbench of commit
+74a72eb. SIGNOFF PASS; setup at SS and hold at FF as the sign-off reports them.
+The run wrote ``runs/signoff.csv`` (the sign-off command's ``--record``).
+
+(p) The sign-off command's bench, coverage, gate-level and mutant checks alone,
+on route-7's layout with the later testbench. All passed.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -82,3 +96,5 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _signoff-1: signoff-1.rst
 .. _cts-1: cts-1.rst
 .. _route-1: route-1.rst
+.. _route-7: route-7.rst
+.. _signoff-2: signoff-2.rst

@@ -1,0 +1,20 @@
+name,figure,value
+issue_queue,bench_cycles,2144
+issue_queue,bench_idle_end_ns,3523.93
+issue_queue,bench_idle_start_ns,1188.73
+issue_queue,bench_issues_per_thousand_cycles,4000
+issue_queue,bench_workload_end_ns,2346.32
+issue_queue,bench_workload_start_ns,122.32
+issue_queue,cell_area_um2,6933.56
+issue_queue,core_area_um2,17012.6
+issue_queue,die_area_um2,18175.3
+issue_queue,excepted_endpoints,4676
+issue_queue,exceptions,12
+issue_queue,hold_slack_ns,0.008536
+issue_queue,max_delays_ns,13.333
+issue_queue,period_ns,1.111
+issue_queue,power_mw,65.0185
+issue_queue,setup_slack_ns,0.04638
+issue_queue,synth_cells,41632
+issue_queue,timed_endpoints,30636
+issue_queue,wire_length_um,357370
