@@ -72,8 +72,10 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Each payload macro is taken as 1.3 mW for power and static IR drop.
+# Power and static IR drop at the slow corner (SS, 0.63 V, 100 C), where the
+# specification states its targets. Each payload macro is taken as 1.3 mW.
 [power]
+corner = "SS"
 macro_mw.fakeregfile_32x46 = 1.3
 
 [routing]
@@ -84,3 +86,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_issues_per_thousand_cycles"
 min = 4000
+
+# Outline fixed at RTL freeze: 46% utilization in a 1.4 to 1 rectangle,
+# die 159.516 x 113.940 um.
+[[goal]]
+figure = "die_area_um2"
+min = 18175.0
+max = 18175.6
