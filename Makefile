@@ -164,8 +164,12 @@ ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
 # Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
 # the project's own checks; both always run, and either failing fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
 signoff: synth layout
-	status=0; signoff run signoff/issue_queue.toml || status=1; \
+	status=0; signoff run signoff/issue_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own_checks || status=1; exit $$status
 
 # The test command of the README
@@ -327,10 +331,16 @@ $(POWER_DIR)/%.vcd: $(FINAL_NETLIST) $(KIT_CELLS) $(BENCH_FILES) tests/power_win
 	mkdir -p $(dir $@)
 	$(call power_window,$(FINAL_NETLIST),$*,$(POWER_DIR))
 
+# Judged at SS (0.63 V, 100 C), where the specification states the target; the typical
+# corner follows as an extra row. Each corner is a session of its own.
 idle_power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd $(FINAL_DB) $(FINAL_SPEF) scripts/idle_power.tcl
-	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd \
-		VCD_SCOPE=$(VCD_SCOPE) $(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power.log); \
-		$(call verdict,$(CHECKS_DIR)/idle_power.log,$(CHECKS_DIR)/idle_power.txt)
+	@POWER_CORNER=TT CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd \
+		VCD_SCOPE=$(VCD_SCOPE) $(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power_tt.log) \
+		&& grep -q "^INFO idle_power TT " $(CHECKS_DIR)/idle_power_tt.log || { tail -20 $(CHECKS_DIR)/idle_power_tt.log; exit 1; }
+	@POWER_CORNER=SS CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd \
+		VCD_SCOPE=$(VCD_SCOPE) $(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power_ss.log); \
+		status=$$?; cat $(CHECKS_DIR)/idle_power_ss.log $(CHECKS_DIR)/idle_power_tt.log > $(CHECKS_DIR)/idle_power.log; \
+		(exit $$status); $(call verdict,$(CHECKS_DIR)/idle_power.log,$(CHECKS_DIR)/idle_power.txt)
 
 # The bad input keeps every bank clock gate open, and its idle window is set against the
 # full load of the routed netlist.
@@ -339,7 +349,7 @@ $(CHECKS_DIR)/idle_power_fails/idle.vcd: $(CHECKS_DIR)/idle_power_fails/case.v $
 
 idle_power_fails: CASE_SCRIPT := tests/cases/bank_gates_open.tcl
 idle_power_fails: $(POWER_DIR)/workload.vcd $(CHECKS_DIR)/idle_power_fails/idle.vcd $(FINAL_DB) $(FINAL_SPEF) scripts/idle_power.tcl
-	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd \
+	@POWER_CORNER=SS CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) LOAD_VCD=$(POWER_DIR)/workload.vcd \
 		IDLE_VCD=$(CHECKS_DIR)/idle_power_fails/idle.vcd VCD_SCOPE=$(VCD_SCOPE) \
 		$(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power_fails.log); \
 		$(call must_fail,$(CHECKS_DIR)/idle_power_fails.log,$(CHECKS_DIR)/idle_power_fails.txt,an idle window with the bank clock gates held open)
