@@ -5,8 +5,8 @@ The issue queue holds renamed integer ops until their sources are ready, and
 then sends the oldest ready op of each of its four queues to an execution
 port. It sits between rename and the integer execution units of a big core,
 and each of the two big cores of the phone processor carries one. We build it
-on ASAP7 at 900 MHz as one flat level, ``issue_queue``, of about 52,000 cells
-and eight payload SRAMs. A resize controller closes the banks that a program
+on ASAP7 at 900 MHz as one flat level, ``issue_queue``, of about 41,600 cells
+after synthesis (the first estimate was 52,000) and eight payload SRAMs. A resize controller closes the banks that a program
 leaves unused and stops their clocks.
 
 We keep the block flat because the wakeup loop crosses all four queues in one
@@ -426,11 +426,17 @@ resize controllers, counters, AXI, registers   4,500
 total by hand                                  45,400
 =============================================  ==============================
 
-Synthesis adds buffering and duplication that a hand count misses, so we plan
-for about 52,000 cells. The number of entries in a bank moves the count most. Six entries
-would remove about a fifth of the cells, and the peak issue rate does not
-depend on them. We plan eight, and the first trial synthesis fixes the value
-that comes nearest 52,000 cells.
+Synthesis adds buffering and duplication that a hand count misses, so the
+estimate was about 52,000 cells. The number of entries in a bank moves the
+count most, and the accepted range is six to eight. Six entries would remove
+about a fifth of the cells, and the peak issue rate does not depend on them.
+
+The estimate was high. The first trial synthesis (run synth-1) gave 44,172
+cells at eight entries a bank, and synthesis of the frozen RTL gives 41,632
+(run route-7). Eight is the top of the range, so the sizing parameter stays
+there and the block is planned at about 41,600 cells after synthesis and
+48,600 after layout. Nothing is added to reach the estimate, and no function
+is cut.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -438,7 +444,7 @@ Area and outline
 =========================================================  ==========
 item                                                       value
 =========================================================  ==========
-cells after synthesis                                      52,000
+cells after synthesis (estimate before synthesis)          52,000
 cells after layout, with 10% for repair and hold buffers   57,000
 mean cell area, scan flops included                        0.13 um2
 standard-cell area                                         7,400 um2
@@ -598,8 +604,8 @@ the gated ones.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-The specification allows SLVT on at most 25% of the cells, about 13,000 of
-52,000. The comparators alone are about 16,600 cells, so the compare stage has
+The specification allows SLVT on at most 25% of the cells, about 10,400 of
+41,600. The comparators alone are about 16,600 cells, so the compare stage has
 to stay in LVT. Since the loop closes in LVT, SLVT is held in reserve for select
 and the grant multiplexers only, which are about 7,300 cells (14%). The share is
 checked at synthesis and after each layout.
