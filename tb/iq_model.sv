@@ -736,6 +736,7 @@ package iq_model_pkg;
       if (buffer.size() > 0) begin
         iq_bundle head = buffer[0];
         bit blocked = 1'b0;
+        int writes [QUEUES] = '{default: 0};
         for (int l = 0; l < 4 && !blocked; l++) begin
           iq_op op = head.lane[l];
           if (op != null) begin
@@ -749,11 +750,18 @@ package iq_model_pkg;
               for (int b = 0; b < BANKS; b++) bank_count[b] = count[q][b];
               place(q, op, bank_count);
               taken[q] = 1'b1;
+              writes[q]++;
               head.lane[l] = null;
             end
           end
         end
         if (!blocked) void'(buffer.pop_front());
+
+        // One op a queue a cycle. A queue has one write port, so the bench's
+        // comparison of each issue port against this queue's ops only holds the
+        // design to the rule while the model keeps it too.
+        for (int q = 0; q < QUEUES; q++)
+          if (writes[q] > 1) error($sformatf("queue %0d takes %0d ops in one cycle", q, writes[q]));
       end
 
       // dispatch

@@ -414,12 +414,23 @@ module issue_queue_tb;
       else if (model.wake_known[k] && wake_tag[7*k +: 7] !== model.exp_wake_tag[k])
         fail($sformatf("wake_tag of bus %0d is %0d, expected %0d", k, wake_tag[7*k +: 7], model.exp_wake_tag[k]));
     end
+
+    // One op a queue a cycle
+    // Every op carries its own id in the opcode, and each issue port is compared in
+    // every cycle with the op that the model placed in that queue. A queue has one
+    // write strobe, so a design that steered two lanes into one queue in one cycle
+    // would merge them into one entry: a wrong valid or field on a port, or an op
+    // that never leaves by the end of the run. Ops that a flush or core reset kills
+    // before they issue are not covered. The model checks its own side of the rule.
     for (int q = 0; q < 4; q++) begin
       if (iss_valid[q] !== model.exp_iss_valid[q]) begin
         string op = "";
         if (model.exp_iss_valid[q]) op = $sformatf(" (op %0d)", model.exp_iss_op[q].opcode);
         fail($sformatf("iss%0d_valid is %b, expected %b%s", q, iss_valid[q], model.exp_iss_valid[q], op));
       end else if (model.iss_known[q]) begin
+        if (model.exp_iss_valid[q] && model.exp_iss_op[q].queue != q)
+          fail($sformatf("op %0d of queue %0d is expected on port %0d", model.exp_iss_op[q].opcode,
+                         model.exp_iss_op[q].queue, q));
         check_issue_fields(q, model.exp_iss_op[q]);
       end
     end
