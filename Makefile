@@ -353,3 +353,21 @@ idle_power_fails: $(POWER_DIR)/workload.vcd $(CHECKS_DIR)/idle_power_fails/idle.
 		IDLE_VCD=$(CHECKS_DIR)/idle_power_fails/idle.vcd VCD_SCOPE=$(VCD_SCOPE) \
 		$(call run_check,scripts/idle_power.tcl,$(CHECKS_DIR)/idle_power_fails.log); \
 		$(call must_fail,$(CHECKS_DIR)/idle_power_fails.log,$(CHECKS_DIR)/idle_power_fails.txt,an idle window with the bank clock gates held open)
+
+# One lane a queue from the steer unit, over all 65,536 values of its 16 inputs, which proves
+# the rule for this combinational unit. The dispatch buffer writes the queues from the steer's
+# queue_lane as it is, with no other term, so the rule holds for the queue writes too. The
+# twin runs the same bench on a steer that lets two ALU lanes into queue 0, which it must fail.
+# Neither is part of CI or of own_checks.
+STEER_DIR := $(CHECKS_DIR)/steer_rule
+.PHONY: steer_rule steer_rule_fails
+
+steer_rule: rtl/iq_pkg.sv rtl/steer.sv tests/steer_rule_tb.sv
+	@mkdir -p $(STEER_DIR)
+	@$(call simulate,steer_rule_tb,$^,,$(STEER_DIR)/steer_rule.log); \
+		$(call verdict,$(STEER_DIR)/steer_rule.log,$(STEER_DIR)/steer_rule.txt)
+
+steer_rule_fails: rtl/iq_pkg.sv tests/cases/steer_two_lanes.sv tests/steer_rule_tb.sv
+	@mkdir -p $(STEER_DIR)
+	@$(call simulate,steer_rule_tb,$^,,$(STEER_DIR)/steer_rule_fails.log); \
+		$(call must_fail,$(STEER_DIR)/steer_rule_fails.log,$(STEER_DIR)/steer_rule_fails.txt,a steer that lets two ALU lanes into queue 0)
