@@ -83,8 +83,9 @@ lines, branches        100%, 97.8%               100%, 97.8%
 The one survivor of the control draw, number 92, holds the ready bit of
 source 0 at 0 on a term that reaches the entry write of queue 2 only when that
 queue takes ops from lanes 0 and 1 in one cycle. The steer never places two
-lanes in one queue, which a SAT query on the steer unit showed (the query is
-not part of the project), so the mutant changes no output. The sign-off
+lanes in one queue, and the queue writes take its lane choice as it is, so the
+mutant changes no output. ``make steer_rule`` proves the steer's part by
+running the unit through all 65,536 values of its inputs. The sign-off
 command's own proof of it did not finish within its time, so the command still
 counts it as a survivor. The four branches that the bench never takes are the
 ``else`` arms at ``rtl/axi_slave.sv:186``, ``rtl/reg_file.sv:214``,
