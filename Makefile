@@ -125,8 +125,8 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
-# The small picture of the README, from the placed layout of the run it names
-doc/layout.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
+# The small picture of the README, from the routed layout of the run it names
+doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_doc.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/picture_doc.log; exit 1; }
