@@ -371,3 +371,6 @@ steer_rule_fails: rtl/iq_pkg.sv tests/cases/steer_two_lanes.sv tests/steer_rule_
 	@mkdir -p $(STEER_DIR)
 	@$(call simulate,steer_rule_tb,$^,,$(STEER_DIR)/steer_rule_fails.log); \
 		$(call must_fail,$(STEER_DIR)/steer_rule_fails.log,$(STEER_DIR)/steer_rule_fails.txt,a steer that lets two ALU lanes into queue 0)
+
+# Kit-update ECO on the frozen routed database
+include eco/eco.mk
