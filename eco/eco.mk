@@ -1,7 +1,7 @@
 # Kit update ECO on the frozen routed database, included by the top Makefile
 
-ECO_DIR := build/eco
-ECO_KIT := $(ECO_DIR)/kit
+export ECO_DIR := build/eco
+export ECO_KIT := $(ECO_DIR)/kit
 FROZEN_DIR := $(ECO_DIR)/frozen
 FROZEN_DB := $(LAYOUT_DIR)/6_final.odb
 FROZEN_DEF := $(LAYOUT_DIR)/6_final.def
@@ -30,7 +30,7 @@ eco_frozen: $(FROZEN_DIR)/banned.txt $(FROZEN_DIR)/timing_slow.log $(FROZEN_DIR)
 	@grep -h "^INFO timing" $(FROZEN_DIR)/timing_slow.log $(FROZEN_DIR)/timing_fast.log
 
 # $(call eco_timing,DB,CORNER,FOLDER) times a database at the raised capacitance into FOLDER.
-eco_timing = ECO_CORNER=$(2) ECO_DB=$(1) ECO_KIT=$(ECO_KIT) ECO_REPORTS=$(3) \
+eco_timing = ECO_CORNER=$(2) ECO_DB=$(1) ECO_REPORTS=$(3) \
 	$(call run_check,eco/timing.tcl,$(3)/timing_$(2).log.part) || { tail -20 $(3)/timing_$(2).log.part; exit 1; }; \
 	grep -q "^INFO timing $(2) setup_ps" $(3)/timing_$(2).log.part || { echo "the $(2) timing printed no slack"; exit 1; }; \
 	mv $(3)/timing_$(2).log.part $(3)/timing_$(2).log
@@ -45,3 +45,66 @@ $(FROZEN_DIR)/banned.txt: $(FROZEN_DEF) $(BAN_LIST) eco/check_banned.py eco/def_
 		grep -q "^\(PASS\|FAIL\) eco_banned" $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
+
+# ECO stages
+# Each stage saves a database and is redone only when the content of its inputs changes, as
+# the layout stages are. The stages work on a copy of the frozen database.
+ECO_COMMON := eco/eco_common.tcl flow/kit.tcl flow/timing.tcl
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+
+.PHONY: eco eco_swap eco_repair eco_route eco_final eco_gds
+
+eco: $(ECO_DIR)/6_final.gds $(ECO_TIMING_DIR)/timing_slow.log $(ECO_TIMING_DIR)/timing_fast.log
+	@grep -h "^INFO timing" $(ECO_TIMING_DIR)/timing_slow.log $(ECO_TIMING_DIR)/timing_fast.log
+
+eco_swap: $(ECO_DIR)/1_swap.odb
+eco_repair: $(ECO_DIR)/2_repair.odb
+eco_route: $(ECO_DIR)/3_route.odb
+eco_final: $(ECO_DIR)/6_final.odb
+eco_gds: $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/0_frozen.odb: $(FROZEN_DB)
+	mkdir -p $(ECO_DIR)
+	cp $< $@
+
+$(ECO_DIR)/1_swap.stamp: $(ECO_DIR)/0_frozen.odb eco/swap.tcl $(ECO_COMMON) $(BAN_RECIPES) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO_DIR)/1_swap.odb $(ECO_DIR)/1_swap_changes.tsv &: $(ECO_DIR)/1_swap.stamp
+	ECO_START_DB=$(ECO_DIR)/0_frozen.odb $(call run_layout,eco/swap.tcl,$(ECO_DIR)/1_swap.log)
+
+$(ECO_DIR)/2_repair.stamp: $(ECO_DIR)/1_swap.odb eco/repair.tcl $(ECO_COMMON) $(SCALED_RULES) $(SDC) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO_DIR)/2_repair.odb $(ECO_DIR)/2_repair_changes.tsv &: $(ECO_DIR)/2_repair.stamp
+	$(call run_layout,eco/repair.tcl,$(ECO_DIR)/2_repair.log)
+
+$(ECO_DIR)/3_route.stamp: $(ECO_DIR)/2_repair.odb eco/route.tcl $(ECO_COMMON) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO_DIR)/3_route.odb: $(ECO_DIR)/3_route.stamp
+	$(call run_layout,eco/route.tcl,$(ECO_DIR)/3_route.log)
+
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/3_route.odb eco/final.tcl $(ECO_COMMON) $(SCALED_RULES) FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
+	$(call run_layout,eco/final.tcl,$(ECO_DIR)/6_final.log)
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb ;
+
+# GDS, merged as the frozen layout's is
+$(ECO_DIR)/6_final_gds.stamp: $(ECO_DIR)/6_final.def flow/gds.py FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.stamp
+	$(PYTHON) flow/gds.py --def $(ECO_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+		--black-box '^fakeregfile_' --top issue_queue --out $@.part > $(ECO_DIR)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/6_final_gds.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $(ECO_DIR)/6_final_gds.log
+
+$(ECO_TIMING_DIR)/timing_%.log: $(ECO_DIR)/6_final.odb $(SCALED_RULES) $(TIMING_SCRIPTS)
+	mkdir -p $(ECO_TIMING_DIR)
+	$(call eco_timing,$<,$*,$(ECO_TIMING_DIR))

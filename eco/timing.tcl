@@ -1,6 +1,7 @@
 # Timing of a routed database at one corner, on parasitics extracted with the kit update's rules
 source flow/kit.tcl
 source flow/timing.tcl
+source eco/eco_common.tcl
 
 set corner $::env(ECO_CORNER)
 set reports $::env(ECO_REPORTS)
@@ -18,21 +19,8 @@ foreach lib $corner_libs {
 }
 read_db $::env(ECO_DB)
 
-# Via resistance
-# The kit's LEF gives the cuts none, so they take the figures of the layer RC, as sign-off does.
-set rc_file [open $::env(ECO_KIT)/setRC.tcl]
-foreach line [split [read $rc_file] "\n"] {
-  if {[regexp {set_layer_rc -via (V\d+) -resistance ([0-9.eE+-]+)} $line -> via kilohms]} {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-  }
-}
-close $rc_file
-
 # Extraction with the scaled rules
-set spef $reports/$corner.spef
-extract_parasitics -ext_model_file $::env(ECO_KIT)/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+read_extracted $reports/$corner.spef
 
 set SIGNOFF_MODE func
 set ::clock_tree_built 1
