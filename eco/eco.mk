@@ -108,3 +108,58 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.stamp
 $(ECO_TIMING_DIR)/timing_%.log: $(ECO_DIR)/6_final.odb $(SCALED_RULES) $(TIMING_SCRIPTS)
 	mkdir -p $(ECO_TIMING_DIR)
 	$(call eco_timing,$<,$*,$(ECO_TIMING_DIR))
+
+# ECO checks
+# Each prints its summary line and passes only on a clean exit with a PASS line. Its twin
+# ending in _fails runs it on a copy of the ECO layout broken by a case in tests/cases, and
+# must end in the check's own FAIL line.
+ECO_CHECKS := eco_banned eco_changed eco_fixed
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_DEF := $(ECO_DIR)/6_final.def
+ECO_CHANGES := $(ECO_DIR)/1_swap_changes.tsv $(ECO_DIR)/2_repair_changes.tsv
+.PHONY: eco_checks $(ECO_CHECKS) $(addsuffix _fails,$(ECO_CHECKS))
+
+eco_checks:
+	@status=0; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# $(call eco_banned_check,DEF,LOG) and the two below write a check's log.
+eco_banned_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_banned.py --def $(1) --ban-list $(BAN_LIST) $(ECO_LEFS) > $(2) 2>&1
+eco_changed_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_changed.py --frozen $(FROZEN_DEF) --eco $(1) \
+	$(addprefix --changes ,$(ECO_CHANGES)) $(ECO_LEFS) > $(2) 2>&1
+eco_fixed_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_fixed.py --frozen $(FROZEN_DEF) --eco $(1) $(ECO_LEFS) > $(2) 2>&1
+
+ECO_CHECK_INPUTS := $(ECO_DEF) $(FROZEN_DEF) eco/def_reader.py
+
+eco_banned: $(ECO_CHECK_INPUTS) $(BAN_LIST) eco/check_banned.py
+	@$(call eco_banned_check,$(ECO_DEF),$(ECO_CHECKS_DIR)/eco_banned.log); \
+		$(call verdict,$(ECO_CHECKS_DIR)/eco_banned.log,$(ECO_CHECKS_DIR)/eco_banned.txt)
+
+eco_changed: $(ECO_CHECK_INPUTS) $(ECO_CHANGES) eco/check_changed.py
+	@$(call eco_changed_check,$(ECO_DEF),$(ECO_CHECKS_DIR)/eco_changed.log); \
+		$(call verdict,$(ECO_CHECKS_DIR)/eco_changed.log,$(ECO_CHECKS_DIR)/eco_changed.txt)
+
+eco_fixed: $(ECO_CHECK_INPUTS) eco/check_fixed.py
+	@$(call eco_fixed_check,$(ECO_DEF),$(ECO_CHECKS_DIR)/eco_fixed.log); \
+		$(call verdict,$(ECO_CHECKS_DIR)/eco_fixed.log,$(ECO_CHECKS_DIR)/eco_fixed.txt)
+
+# A copy of the ECO layout broken by a case script, as case.def
+$(ECO_CHECKS_DIR)/%_fails/case.def: $(ECO_DIR)/6_final.odb eco/case.tcl tests/cases/eco_*.tcl
+	mkdir -p $(dir $@)
+	CHECK_DB=$< CHECK_CASE=$(ECO_CASE) CASE_DEF=$@.part $(call run_check,eco/case.tcl,$(dir $@)case.log) \
+		|| { tail -20 $(dir $@)case.log; exit 1; }
+	mv $@.part $@
+
+eco_banned_fails: ECO_CASE := tests/cases/eco_banned_cell.tcl
+eco_banned_fails: $(ECO_CHECKS_DIR)/eco_banned_fails/case.def $(BAN_LIST) eco/check_banned.py
+	@$(call eco_banned_check,$<,$(dir $<)check.log); \
+		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with one banned inverter put back)
+
+eco_changed_fails: ECO_CASE := tests/cases/eco_cells_moved.tcl
+eco_changed_fails: $(ECO_CHECKS_DIR)/eco_changed_fails/case.def $(ECO_CHANGES) eco/check_changed.py
+	@$(call eco_changed_check,$<,$(dir $<)check.log); \
+		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with a tenth of its cells moved by one site)
+
+eco_fixed_fails: ECO_CASE := tests/cases/eco_macro_moved.tcl
+eco_fixed_fails: $(ECO_CHECKS_DIR)/eco_fixed_fails/case.def eco/check_fixed.py
+	@$(call eco_fixed_check,$<,$(dir $<)check.log); \
+		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with one payload macro and one pin moved)
