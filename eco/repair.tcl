@@ -56,7 +56,7 @@ legalize_changed [unchanged_cells $before]
 note_changes $after_hold [cell_snapshot] "legalization move"
 
 destroy_touched_wires
-global_route -end_incremental -congestion_report_file $reports/2_repair_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports/2_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slacks repaired
 
