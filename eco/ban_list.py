@@ -4,7 +4,6 @@
 import argparse
 import glob
 import gzip
-import itertools
 import os
 import re
 import sys
@@ -166,7 +165,7 @@ def library_files(lib_dir, corner, vt):
 
 
 def read_kit(lib_dir, corner):
-    """{cell: (vt, class, groups, area, inputs)} over every threshold voltage."""
+    """{cell: its Vt, class, input groups, area, pins and function} over every threshold voltage."""
     kit = {}
     for vt in VTS:
         files = library_files(lib_dir, corner, vt)
