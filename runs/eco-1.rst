@@ -10,7 +10,8 @@ The frozen database was first rebuilt in a fresh build folder with ``make
 synth layout`` (4 threads, 4 min 2 s). Its ``6_final.def`` has the same MD5
 sum as the frozen copy of route-7 (``623de11b3379650b309ef533f674ba45``), and
 so do the synthesized and routed netlists, so the build repeats exactly. The
-GDS differs in its bytes, since the stream writer stamps the date into it.
+GDS differs only in the dates that the stream writer stamps into it, and
+KLayout's comparison finds the same geometry in both.
 
 Banned cells
 ------------
@@ -71,12 +72,12 @@ total net capacitance of the extracted layout rises from 63.05 pF to
 The frozen layout at the raised capacitance, with no edit (``make
 eco_frozen``):
 
-======  ==============  ===================  =============  ==================  ===================
-corner  setup (ps)      failing setup ends   hold (ps)      failing hold ends   slew or cap misses
-======  ==============  ===================  =============  ==================  ===================
-SS      +18.7 (+33.0)   0                    +33.3 (+33.2)  0                   0
-FF      +335.9 (+337.6) 0                    +7.5 (+8.5)    0                   0
-======  ==============  ===================  =============  ==================  ===================
+======  ================  ==================  =============  =================  ==================
+corner  setup (ps)        failing setup ends  hold (ps)      failing hold ends  slew or cap misses
+======  ================  ==================  =============  =================  ==================
+SS      +18.7 (+33.0)     0                   +33.3 (+33.2)  0                  0
+FF      +335.9 (+337.6)   0                   +7.5 (+8.5)    0                  0
+======  ================  ==================  =============  =================  ==================
 
 Figures on the kit's own rules are in parentheses. No path fails. The worst
 setup path is the wakeup loop, from an entry's grant in queue 0 to a source

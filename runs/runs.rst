@@ -26,6 +26,8 @@ route-6        53b914c  GDS             +39.9     0          +10.9       1 (n)  
 route-7        5506bd9  GDS             +33.0     0          +9.4        0         0 (f)    7,837 design  `route-7`_
 signoff-2      (o)      sign-off        +46.4     0          +8.5        0         0        7,837 design  `signoff-2`_
 bench-4        994f153  bench (p)       not run   not run    not run     not run   not run  not run       `signoff-2`_
+eco-1          94926f4  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
+eco-2          9330ed5  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -86,6 +88,15 @@ The run wrote ``runs/signoff.csv`` (the sign-off command's ``--record``).
 (p) The sign-off command's bench, coverage, gate-level and mutant checks alone,
 on route-7's layout with the later testbench. All passed.
 
+(q) The frozen layout of route-7 under the kit update, with no edit: the
+ECO's own timing session on parasitics extracted with the wire capacitance
+raised by 12% on M1 to M3 and by 8% on M4 to M7. That session reads setup
+about 13 ps below the sign-off command.
+
+(r) The first ECO database of the kit update, on the same raised capacitance,
+with the sign-off command's figures from a partial run (corners, parasitics,
+slack, electrical, placement, frozen).
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -98,3 +109,5 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _route-1: route-1.rst
 .. _route-7: route-7.rst
 .. _signoff-2: signoff-2.rst
+.. _eco-1: eco-1.rst
+.. _eco-2: eco-2.rst
