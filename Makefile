@@ -96,24 +96,29 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.stamp
 
 # Hand-off views: abstract, a timing view for each corner in a session of its own, the
 # routed netlist, its parasitics, the applied constraints and the GDS
+# The ECO's views come from its own database: make views_eco.
 VIEWS_DIR := build/views
+VIEWS_SOURCE := $(LAYOUT_DIR)
 VIEW_CORNERS := slow typical fast
 
-.PHONY: views
+.PHONY: views views_eco
+views_eco:
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=build/views_eco
+
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/issue_queue_$(corner).lib) $(VIEWS_DIR)/issue_queue.gds \
 	$(VIEWS_DIR)/issue_queue.spef
 
-$(VIEWS_DIR)/issue_queue_%.lib: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/kit.tcl flow/timing.tcl $(SDC)
+$(VIEWS_DIR)/issue_queue_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl flow/kit.tcl flow/timing.tcl $(SDC)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE) $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 
 $(VIEWS_DIR)/issue_queue.lef $(VIEWS_DIR)/issue_queue.v $(VIEWS_DIR)/issue_queue.sdc: $(VIEWS_DIR)/issue_queue_slow.lib ;
 
-$(VIEWS_DIR)/issue_queue.gds: $(LAYOUT_DIR)/6_final.gds
+$(VIEWS_DIR)/issue_queue.gds: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/issue_queue.spef: $(LAYOUT_DIR)/6_final.spef
+$(VIEWS_DIR)/issue_queue.spef: $(VIEWS_SOURCE)/6_final.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -163,14 +168,34 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
 # Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
-# the project's own checks; both always run, and either failing fails the target.
+# the project's own checks; the frozen design first, then the kit-update ECO on its database.
+# Every part runs, and any part failing fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: synth layout
+.PHONY: signoff_frozen signoff_eco eco_own_checks
+
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff_frozen || status=1; \
+		$(MAKE) --no-print-directory signoff_eco || status=1; exit $$status
+
+signoff_frozen: synth layout
 	status=0; signoff run signoff/issue_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own_checks || status=1; exit $$status
+
+signoff_eco: synth layout eco
+	status=0; signoff run signoff/issue_queue_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) --no-print-directory eco_own_checks || status=1; exit $$status
+
+# The own checks of the frozen layout, run again on the ECO database with its parasitics from
+# the kit update's rules, then the ECO's own checks and the ECO netlist against the RTL
+eco_own_checks: eco
+	@status=0; $(MAKE) --no-print-directory own_checks FINAL_DB=$(ECO_DIR)/6_final.odb \
+		FINAL_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=build/checks_eco EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules || status=1; \
+		$(MAKE) --no-print-directory eco_checks || status=1; \
+		$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_DIR)/6_final.v EQ_NAME=eco EQ_LAYOUT=1 || status=1; \
+		exit $$status
 
 # The test command of the README
 test:
@@ -221,9 +246,11 @@ $(KIT_CELLS): scripts/kit_cell_models.py models/fakeregfile_32x46.sv
 		--macro models/fakeregfile_32x46.sv --out $@
 
 # Parasitics of the routed layout
+EXTRACT_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
 $(FINAL_SPEF): $(FINAL_DB) scripts/extract_parasitics.tcl
 	mkdir -p $(dir $@)
-	CHECK_DB=$< CHECK_SPEF=$@.part $(call run_check,scripts/extract_parasitics.tcl,$(CHECKS_DIR)/extract.log) \
+	CHECK_DB=$< CHECK_SPEF=$@.part CHECK_RULES=$(EXTRACT_RULES) $(call run_check,scripts/extract_parasitics.tcl,$(CHECKS_DIR)/extract.log) \
 		|| { tail -20 $(CHECKS_DIR)/extract.log; exit 1; }
 	mv $@.part $@
 

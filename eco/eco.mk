@@ -120,7 +120,7 @@ ECO_CHANGES := $(ECO_DIR)/1_swap_changes.tsv $(ECO_DIR)/2_repair_changes.tsv
 .PHONY: eco_checks $(ECO_CHECKS) $(addsuffix _fails,$(ECO_CHECKS))
 
 eco_checks:
-	@status=0; for check in $(ECO_CHECKS) eco_scan_shift; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # $(call eco_banned_check,DEF,LOG) and the two below write a check's log.
 eco_banned_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_banned.py --def $(1) --ban-list $(BAN_LIST) $(ECO_LEFS) > $(2) 2>&1
@@ -163,19 +163,3 @@ eco_fixed_fails: ECO_CASE := tests/cases/eco_macro_moved.tcl
 eco_fixed_fails: $(ECO_CHECKS_DIR)/eco_fixed_fails/case.def eco/check_fixed.py
 	@$(call eco_fixed_check,$<,$(dir $<)check.log); \
 		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with one payload macro and one pin moved)
-
-# Scan shift through the ECO netlist
-# Hold repair buffers scan paths too, and the equivalence proof holds scan enable at 0, so the
-# chains are shifted again. This is the scan_shift check of the frozen layout, whose twin
-# scan_shift_fails shows it failing on a stuck scan enable.
-ECO_SCAN_DIR := $(ECO_CHECKS_DIR)/scan
-.PHONY: eco_scan_shift
-
-$(ECO_SCAN_DIR)/chains.args: $(ECO_DIR)/6_final.odb scripts/scan_chains.tcl
-	mkdir -p $(dir $@)
-	CHECK_DB=$< CHECK_OUT=$(dir $@) $(call run_check,scripts/scan_chains.tcl,$(dir $@)chains.log) \
-		|| { tail -20 $(dir $@)chains.log; exit 1; }
-
-eco_scan_shift: $(ECO_SCAN_DIR)/chains.args $(KIT_CELLS) $(ECO_DIR)/6_final.v tests/scan_shift_tb.sv
-	@$(call simulate_netlist,scan_shift_tb,$(KIT_CELLS) $(ECO_DIR)/6_final.v tests/scan_shift_tb.sv,$$(cat $<),$(ECO_SCAN_DIR)/scan_shift.log); \
-		$(call verdict,$(ECO_SCAN_DIR)/scan_shift.log,$(ECO_SCAN_DIR)/scan_shift.txt)

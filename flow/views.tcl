@@ -30,11 +30,11 @@ switch $corner {
   }
 }
 
-read_db $layout_dir/6_final.odb
+read_db $::env(VIEWS_SOURCE)/6_final.odb
 foreach lib $libs {
   read_liberty $lib
 }
-read_spef $layout_dir/6_final.spef
+read_spef $::env(VIEWS_SOURCE)/6_final.spef
 
 # Functional constraints without the port drive
 # The parent drives the ports with its own cells, and a driving cell in the view would count

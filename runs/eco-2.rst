@@ -112,7 +112,7 @@ check                             result
 ``eco_banned``                    PASS, 0 banned instances of 49,331 standard cells
 ``eco_changed``                   PASS, 780 changed (1.61%, at most 4,859)
 ``eco_fixed``                     PASS, 8 macros, 1,156 pins and the die as frozen
-``eco_scan_shift``                PASS, 8 of 8 chains (993 to 994 flops, 75 on ``aclk``)
+scan shift on the ECO netlist     PASS, 8 of 8 chains (993 to 994 flops, 75 on ``aclk``)
 ``*_fails`` twins                 each ends in its check's own FAIL line
 equivalence with the RTL          EQUIVALENT (exit 0), 8 macros compared at their pins
 ================================  ============================================================
