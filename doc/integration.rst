@@ -157,7 +157,9 @@ The models hold the port-to-register and register-to-port arcs with the clock
 insertion inside them, and nothing of the paths inside the block. Use them for
 the top's port timing at each corner, and read hold at the top from the fast
 view. They do not model crosstalk or the top's wires above the block, and they
-are valid only at the constraints' clock periods.
+are valid only at the constraints' clock periods. The models leave out the
+block's exceptions that name a ``-through`` or ``-to`` point, so they can be
+tighter than the block itself.
 
 Estimates
 ---------

@@ -631,21 +631,38 @@ leakage                                        under 0.1 mW  under 0.1 mW
 total                                          about 8 mW    about 1 mW
 =============================================  ============  ============
 
-Idle comes to about 12% of full load against the specification's 15%. In idle
+Idle comes to about 12% of full load at the typical corner against the
+specification's 15%. In idle
 the clock still reaches the four open banks, the sample timer and resize sums,
 and the ungated part of the tree, which drives the clock pins of all the gates.
 That ungated part is almost half the idle figure, so each gate is placed beside
 its flops and only the gates' clock pins hang on the upper tree. The figures
 come from the activity of the ``idle`` and ``workload`` runs at sign-off.
 
+The specification states the target at SS (0.63 V, 100 C), so the own check
+judges it there and prints the typical corner beside it. At SS the dynamic
+power is lower and the leakage about eleven times higher, and leakage is
+nearly the same in both windows, so the share rises. On the routed layout
+(run signoff-3) the measured figures are:
+
+=========  ===========  ===========  ========  ==============  ==============
+corner     full load    idle         share     idle leakage    idle clock
+=========  ===========  ===========  ========  ==============  ==============
+SS         12.247 mW    1.682 mW     13.7%     0.192 mW        1.187 mW
+TT         15.253 mW    1.892 mW     12.4%     0.017 mW        1.456 mW
+=========  ===========  ===========  ========  ==============  ==============
+
+The clock network (tree buffers and gates) is 71% of the idle figure at SS,
+as the estimate above expected, and leakage is 11%.
+
 IR drop
 ~~~~~~~
 
-The static drop is judged at the typical corner, so 2% is 14 mV on each of VDD
-and VSS. The block is one level, and its whole share is taken in its grid,
-from the M9 straps where the core's grid connects down to the cell rails. At
-full load the block draws about 8 mW in standard cells and 8 x 1.3 = 10.4 mW
-in macros, about 26 mA a rail at 0.7 V.
+The static drop is judged at the slow corner (SS, 0.63 V, 100 C), where the
+specification states its targets, so 2% is 12.6 mV on each of VDD and VSS. The
+block is one level, and its share is taken in its grid, from the M9 straps
+where the core's grid connects down to the cell rails. At full load the block
+was planned at about 8 mW in standard cells and 8 x 1.3 = 10.4 mW in macros.
 
 The standard-cell current comes down thousands of via stacks where the straps
 cross the cell rails, and each carries a few microamps. The macros are the
@@ -656,3 +673,13 @@ settings), the drop there would be about 13 mV, nearly the whole budget. The
 stacks above the macros therefore use via arrays of at least four cuts, which
 brings the drop there to about 3 mV. Like the power, these figures are hand
 estimates until the grid is measured at sign-off.
+
+The sign-off command counts more for each memory than the specification's
+1.3 mW, since it adds the energy that the memory's Liberty view gives its
+clock pin, about 6.3 mW a memory on the workload. At SS the block draws
+62.1 mW, 50.2 mW of it in the memories, about 99 mA a rail. The first routed
+grid dropped 3.68% at TT at the middle of the memories, so the grid over them has
+wider M5 straps, two M7 straps of each rail and M8 and M9 at half the pitch
+(run route-7). With that grid the drop at SS is 1.37% on VDD (8.6 mV, at a
+payload memory of queue 2) and 1.25% on VSS (run signoff-3). The rest of the
+2% is what the top may spend, as the integration notes say.
