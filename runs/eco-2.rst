@@ -2,7 +2,7 @@ eco-2: first ECO database of the kit update
 ===========================================
 
 The first database that ``make eco`` builds from the frozen layout of route-7
-under the kit update (commit 9330ed5). eco-1 found four banned instances and
+under the kit update (commit 3277475). eco-1 found four banned instances and
 no failing path at the raised capacitance, so this ECO replaces those four
 cells and then holds the frozen flow's own repair margins at the new wire
 capacitance. The whole ECO, from the copy of the frozen database to the GDS,

@@ -26,8 +26,8 @@ route-6        53b914c  GDS             +39.9     0          +10.9       1 (n)  
 route-7        5506bd9  GDS             +33.0     0          +9.4        0         0 (f)    7,837 design  `route-7`_
 signoff-2      (o)      sign-off        +46.4     0          +8.5        0         0        7,837 design  `signoff-2`_
 bench-4        994f153  bench (p)       not run   not run    not run     not run   not run  not run       `signoff-2`_
-eco-1          94926f4  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
-eco-2          9330ed5  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
+eco-1          2a85740  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
+eco-2          3277475  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
