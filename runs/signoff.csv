@@ -13,7 +13,7 @@ issue_queue,exceptions,12
 issue_queue,hold_slack_ns,0.008536
 issue_queue,max_delays_ns,13.333
 issue_queue,period_ns,1.111
-issue_queue,power_mw,65.0185
+issue_queue,power_mw,62.0992
 issue_queue,setup_slack_ns,0.04638
 issue_queue,synth_cells,41632
 issue_queue,timed_endpoints,30636
