@@ -72,12 +72,12 @@ port budgets below count from the mean clock arrival at the registers that
 drive or take the ports, so the top balances the rename and register-file
 blocks' clocks to these arrivals rather than to the pin.
 
-=============  =========  =========  =========
-clock          SS         TT         FF
-=============  =========  =========  =========
-``clk``        265.2 ps   198.0 ps   160.5 ps
-``s_axi_aclk`` 78.2 ps    56.5 ps    44.7 ps
-=============  =========  =========  =========
+==============  =========  =========  =========
+clock           SS         TT         FF
+==============  =========  =========  =========
+``clk``         265.2 ps   198.0 ps   160.5 ps
+``s_axi_aclk``  78.2 ps    56.5 ps    44.7 ps
+==============  =========  =========  =========
 
 The arrivals at the port registers spread by at most 13.3 ps around the mean
 at SS. Inside the block the entry arrays see 306.6 ps of insertion and 24.5 ps

@@ -28,6 +28,7 @@ signoff-2      (o)      sign-off        +46.4     0          +8.5        0      
 bench-4        994f153  bench (p)       not run   not run    not run     not run   not run  not run       `signoff-2`_
 eco-1          2a85740  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
 eco-2          3277475  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
+signoff-3      b666995  sign-off (s)    +46.4     0          +8.5        0         0        7,837 design  `signoff-3`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -97,6 +98,11 @@ about 13 ps below the sign-off command.
 with the sign-off command's figures from a partial run (corners, parasitics,
 slack, electrical, placement, frozen).
 
+(s) ``make signoff`` as one command on a clean checkout with an empty build
+folder: synthesis, layout to GDS, the whole sign-off (power and drop at SS)
+and every own check. SIGNOFF PASS, all own checks pass. The layout equals
+route-7's. The run wrote ``runs/signoff.csv``.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -111,3 +117,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _signoff-2: signoff-2.rst
 .. _eco-1: eco-1.rst
 .. _eco-2: eco-2.rst
+.. _signoff-3: signoff-3.rst
