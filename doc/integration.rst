@@ -13,9 +13,10 @@ document (Lavenham-IQ interface, sections "Ports" and "Resets").
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/views``. For the ECO database, ``make views LAYOUT_DIR=build/eco
-VIEWS_DIR=build/views_eco`` writes the same set.
+``make views`` writes the hand-off views of the frozen routed block into
+``build/views``, and ``make views_eco`` writes the same set for the ECO
+database into ``build/views_eco``, with its parasitics extracted on the kit
+update's wire capacitance.
 
 =============================  ===============================================
 file                           contents
