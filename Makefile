@@ -206,7 +206,7 @@ test:
 # result in build/checks, prints its summary line, and passes only on a clean exit with a PASS
 # line. Each has a twin ending in _fails that runs it on a bad input from tests/cases, which it
 # must fail.
-OWN_CHECKS := scan_shift unknown_outputs utilization clock_tree idle_power
+OWN_CHECKS := scan_shift unknown_outputs utilization slvt_share clock_tree idle_power
 .PHONY: own_checks $(OWN_CHECKS) $(addsuffix _fails,$(OWN_CHECKS))
 
 CHECKS_DIR := build/checks
@@ -319,6 +319,12 @@ utilization: $(FINAL_DB) scripts/check_utilization.tcl
 utilization_fails: $(FINAL_DB) scripts/check_utilization.tcl tests/cases/utilization_grown.tcl
 	@CHECK_DB=$< CHECK_CASE=tests/cases/utilization_grown.tcl $(call run_check,scripts/check_utilization.tcl,$(CHECKS_DIR)/utilization_fails.log); \
 		$(call must_fail,$(CHECKS_DIR)/utilization_fails.log,$(CHECKS_DIR)/utilization_fails.txt,a layout grown by 3% of the core)
+
+# SLVT share of the routed netlist; vt_share_fails shows the script failing on a netlist over it
+slvt_share: $(FINAL_NETLIST) scripts/vt_share.py
+	@mkdir -p $(CHECKS_DIR); $(PYTHON) scripts/vt_share.py $< > $(CHECKS_DIR)/slvt_share.log 2>&1; \
+		status=$$?; sed -n "s/^\(PASS\|FAIL\): /\1 slvt_share /p" $(CHECKS_DIR)/slvt_share.log > $(CHECKS_DIR)/slvt_share.sum; \
+		(exit $$status); $(call verdict,$(CHECKS_DIR)/slvt_share.sum,$(CHECKS_DIR)/slvt_share.txt)
 
 # Clock insertion and skew at the entry arrays, judged at the slow corner and reported at the fast
 clock_tree: $(FINAL_DB) $(FINAL_SPEF) scripts/check_clock_tree.tcl
