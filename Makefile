@@ -86,13 +86,15 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 $(LAYOUT_DIR)/6_final_gds.stamp: $(LAYOUT_DIR)/6_final.def flow/gds.py FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
+# $(call merge_gds,DEF,GDS,LOG) streams a routed DEF with the cells' layouts.
+merge_gds = $(PYTHON) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	--black-box '^fakeregfile_' --top issue_queue --out $(2).part > $(3) 2>&1 \
+	|| { tail -20 $(3); rm -f $(2).part; exit 1; }; \
+	mv $(2).part $(2); tail -1 $(3)
+
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.stamp
-	$(PYTHON) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-		--black-box '^fakeregfile_' --top issue_queue --out $@.part > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
-		|| { tail -20 $(LAYOUT_DIR)/6_final_gds.log; rm -f $@.part; exit 1; }
-	mv $@.part $@
-	tail -1 $(LAYOUT_DIR)/6_final_gds.log
+	$(call merge_gds,$(LAYOUT_DIR)/6_final.def,$@,$(LAYOUT_DIR)/6_final_gds.log)
 
 # Hand-off views: abstract, a timing view for each corner in a session of its own, the
 # routed netlist, its parasitics, the applied constraints and the GDS
@@ -400,8 +402,14 @@ steer_rule: rtl/iq_pkg.sv rtl/steer.sv tests/steer_rule_tb.sv
 	@$(call simulate,steer_rule_tb,$^,,$(STEER_DIR)/steer_rule.log); \
 		$(call verdict,$(STEER_DIR)/steer_rule.log,$(STEER_DIR)/steer_rule.txt)
 
-steer_rule_fails: rtl/iq_pkg.sv tests/cases/steer_two_lanes.sv tests/steer_rule_tb.sv
-	@mkdir -p $(STEER_DIR)
+# The broken steer is made from the real one by an edit that must change exactly one line.
+$(STEER_DIR)/steer_two_lanes.sv: rtl/steer.sv tests/cases/steer_two_lanes.sed
+	mkdir -p $(dir $@)
+	sed -f tests/cases/steer_two_lanes.sed $< > $@.part
+	test "$$(diff $< $@.part | grep -c '^>')" -eq 1 || { echo "the steer edit did not change exactly one line"; exit 1; }
+	mv $@.part $@
+
+steer_rule_fails: rtl/iq_pkg.sv $(STEER_DIR)/steer_two_lanes.sv tests/steer_rule_tb.sv
 	@$(call simulate,steer_rule_tb,$^,,$(STEER_DIR)/steer_rule_fails.log); \
 		$(call must_fail,$(STEER_DIR)/steer_rule_fails.log,$(STEER_DIR)/steer_rule_fails.txt,a steer that lets two ALU lanes into queue 0)
 

@@ -98,12 +98,7 @@ $(ECO_DIR)/6_final_gds.stamp: $(ECO_DIR)/6_final.def flow/gds.py FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.stamp
-	$(PYTHON) flow/gds.py --def $(ECO_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-		--black-box '^fakeregfile_' --top issue_queue --out $@.part > $(ECO_DIR)/6_final_gds.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/6_final_gds.log; rm -f $@.part; exit 1; }
-	mv $@.part $@
-	tail -1 $(ECO_DIR)/6_final_gds.log
+	$(call merge_gds,$(ECO_DIR)/6_final.def,$@,$(ECO_DIR)/6_final_gds.log)
 
 $(ECO_TIMING_DIR)/timing_%.log: $(ECO_DIR)/6_final.odb $(SCALED_RULES) $(TIMING_SCRIPTS)
 	mkdir -p $(ECO_TIMING_DIR)
