@@ -29,6 +29,7 @@ bench-4        994f153  bench (p)       not run   not run    not run     not run
 eco-1          2a85740  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
 eco-2          3277475  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
 signoff-3      b666995  sign-off (s)    +46.4     0          +8.5        0         0        7,837 design  `signoff-3`_
+signoff-eco-1  80a78c3  sign-off (t)    +30.1     0          +11.4       0         0        7,892 design  `signoff-eco-1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -103,6 +104,12 @@ folder: synthesis, layout to GDS, the whole sign-off (power and drop at SS)
 and every own check. SIGNOFF PASS, all own checks pass. The layout equals
 route-7's. The run wrote ``runs/signoff.csv``.
 
+(t) ``make signoff_eco`` on a clean checkout: the frozen layout rebuilt, the
+ECO derived from it, the whole sign-off of the ECO's configuration on the
+raised wire capacitance, and every own check on the ECO database. SIGNOFF
+PASS, all own checks pass. The ECO database equals eco-2's. The run wrote the
+``issue_queue_eco`` rows of ``runs/signoff.csv``.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -118,3 +125,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _eco-1: eco-1.rst
 .. _eco-2: eco-2.rst
 .. _signoff-3: signoff-3.rst
+.. _signoff-eco-1: signoff-eco-1.rst

@@ -18,3 +18,23 @@ issue_queue,setup_slack_ns,0.04638
 issue_queue,synth_cells,41632
 issue_queue,timed_endpoints,30636
 issue_queue,wire_length_um,357370
+issue_queue_eco,bench_cycles,2144
+issue_queue_eco,bench_idle_end_ns,3523.93
+issue_queue_eco,bench_idle_start_ns,1188.73
+issue_queue_eco,bench_issues_per_thousand_cycles,4000
+issue_queue_eco,bench_workload_end_ns,2346.32
+issue_queue_eco,bench_workload_start_ns,122.32
+issue_queue_eco,cell_area_um2,6988.03
+issue_queue_eco,core_area_um2,17012.6
+issue_queue_eco,die_area_um2,18175.3
+issue_queue_eco,eco_changed_cells,791
+issue_queue_eco,excepted_endpoints,4676
+issue_queue_eco,exceptions,12
+issue_queue_eco,hold_slack_ns,0.011431
+issue_queue_eco,max_delays_ns,13.333
+issue_queue_eco,period_ns,1.111
+issue_queue_eco,power_mw,62.3948
+issue_queue_eco,setup_slack_ns,0.030094
+issue_queue_eco,synth_cells,41632
+issue_queue_eco,timed_endpoints,30636
+issue_queue_eco,wire_length_um,358013
