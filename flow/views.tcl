@@ -43,7 +43,8 @@ set handle [open $::env(SDC)]
 set text [read $handle]
 close $handle
 regsub -all -line {^\s*set_driving_cell .*$} $text {} text
-# It sources the sign-off helper for the mean clock arrival, so it stays out of the hand-off set.
+# It sources the sign-off command's SDC procedures for the mean clock arrival, so it stays out
+# of the hand-off set.
 file mkdir $views_dir/work
 set view_sdc $views_dir/work/model_constraints_$corner.sdc
 set handle [open $view_sdc w]
