@@ -120,7 +120,7 @@ eco_checks:
 # $(call eco_banned_check,DEF,LOG) and the two below write a check's log.
 eco_banned_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_banned.py --def $(1) --ban-list $(BAN_LIST) $(ECO_LEFS) > $(2) 2>&1
 eco_changed_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_changed.py --frozen $(FROZEN_DEF) --eco $(1) \
-	$(addprefix --changes ,$(ECO_CHANGES)) $(ECO_LEFS) > $(2) 2>&1
+	$(addprefix --changes ,$(ECO_CHANGES) $(3)) $(ECO_LEFS) > $(2) 2>&1
 eco_fixed_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_fixed.py --frozen $(FROZEN_DEF) --eco $(1) $(ECO_LEFS) > $(2) 2>&1
 
 ECO_CHECK_INPUTS := $(ECO_DEF) $(FROZEN_DEF) eco/def_reader.py
@@ -142,6 +142,7 @@ $(ECO_CHECKS_DIR)/%_fails/case.def: $(ECO_DIR)/6_final.odb eco/case.tcl tests/ca
 	mkdir -p $(dir $@)
 	CHECK_DB=$< CHECK_CASE=$(ECO_CASE) CASE_DEF=$@.part $(call run_check,eco/case.tcl,$(dir $@)case.log) \
 		|| { tail -20 $(dir $@)case.log; exit 1; }
+	mv $@.part.changes.tsv $@.changes.tsv
 	mv $@.part $@
 
 eco_banned_fails: ECO_CASE := tests/cases/eco_banned_cell.tcl
@@ -150,9 +151,12 @@ eco_banned_fails: $(ECO_CHECKS_DIR)/eco_banned_fails/case.def $(BAN_LIST) eco/ch
 		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with one banned inverter put back)
 
 eco_changed_fails: ECO_CASE := tests/cases/eco_cells_moved.tcl
+# The case records its moves as a stage would, so that only the 10% limit can fail it.
 eco_changed_fails: $(ECO_CHECKS_DIR)/eco_changed_fails/case.def $(ECO_CHANGES) eco/check_changed.py
-	@$(call eco_changed_check,$<,$(dir $<)check.log); \
-		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with a tenth of its cells moved by one site)
+	@$(call eco_changed_check,$<,$(dir $<)check.log,$<.changes.tsv); \
+		$(call must_fail,$(dir $<)check.log,$(dir $<)check.txt,a layout with a tenth of its cells moved by one site); \
+		grep -q "over the limit" $(dir $<)check.txt && ! grep -q "no stage recorded" $(dir $<)check.txt \
+		|| { echo "the check failed on the bad layout for another reason than the limit"; exit 1; }
 
 eco_fixed_fails: ECO_CASE := tests/cases/eco_macro_moved.tcl
 eco_fixed_fails: $(ECO_CHECKS_DIR)/eco_fixed_fails/case.def eco/check_fixed.py

@@ -6,4 +6,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[incr count] % 9} continue
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + $site_width}] $y
+  lappend case_changes [list [$inst getName] "legalization move" "moved by one site"]
 }
