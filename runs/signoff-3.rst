@@ -138,3 +138,8 @@ rest on 20,000 random cycles. Mutant 92 survives (``rtl/dispatch_buffer.sv``
 line 177). It changes no output, since the steer never places two lanes in
 one queue, which ``make steer_rule`` proves over all 65,536 steer inputs, but
 no test kills it and the command counts it as a survivor.
+
+After the run, ``signoff run ... --only drc --seed 2`` drew another 39
+windows of the same GDS, and the deck passed there too (34,275 markers in 13
+stock-block rules, not judged). The command does not report how far the two
+draws overlap, so at most 78 of the 192 windows have been checked.

@@ -74,3 +74,8 @@ The DRC deck ran on 39 of 192 windows. The release run of the sign-off command
 was not made on either configuration, and ``make signoff`` was not run as one
 call over both designs. The rtl check rests 21 of 22,513 compare points on
 random cycles, as for the frozen design, and mutant 92 survives.
+
+After the run, ``signoff run ... --only drc --seed 2`` drew another 39
+windows of the same GDS, and the deck passed there too (34,058 markers in 13
+stock-block rules, not judged). The command does not report how far the two
+draws overlap, so at most 78 of the 192 windows have been checked.
