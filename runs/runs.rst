@@ -30,6 +30,8 @@ eco-1          2a85740  timing (q)      +18.7     0          +7.5        0      
 eco-2          3277475  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
 signoff-3      b666995  sign-off (s)    +46.4     0          +8.5        0         0        7,837 design  `signoff-3`_
 signoff-eco-1  80a78c3  sign-off (t)    +30.1     0          +11.4       0         0        7,892 design  `signoff-eco-1`_
+release-1      0c2fc1a  release (u)     +46.4     0          +8.5        0         0        7,837 design  `release-1`_
+release-1-eco  0c2fc1a  release (u)     +30.1     0          +11.4       0         0        7,892 design  `release-1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -110,6 +112,14 @@ raised wire capacitance, and every own check on the ECO database. SIGNOFF
 PASS, all own checks pass. The ECO database equals eco-2's. The run wrote the
 ``issue_queue_eco`` rows of ``runs/signoff.csv``.
 
+(u) Release 1.0: ``make signoff SIGNOFF_ARGS=--release`` as one command on a
+clean checkout with an empty build folder. It rebuilt the frozen layout and
+then the ECO, and ran the sign-off command under the release bars and every
+own check on each. SIGNOFF PASS for both configurations, all own checks pass,
+and both records in ``runs/signoff.csv`` are met. Both layouts equal those of
+signoff-3 and signoff-eco-1. The row ``release-1`` is the frozen design,
+``release-1-eco`` the ECO.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -126,3 +136,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _eco-2: eco-2.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-eco-1: signoff-eco-1.rst
+.. _release-1: release-1.rst
