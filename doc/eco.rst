@@ -62,7 +62,9 @@ Before and after
 Timing and power are at the raised capacitance for the ECO and on the kit's
 own rules for the frozen design, both from the sign-off command. The frozen
 figures are run signoff-3 (commit b666995) and the ECO's run signoff-eco-1
-(commit 80a78c3), each from ``make`` on a clean checkout.
+(commit 80a78c3), each from ``make`` on a clean checkout. The release run
+release-1 (commit 0c2fc1a), one ``make signoff`` over both designs under the
+sign-off command's release bars, gave the same figures from the same layouts.
 
 =====================================  ====================  ===================  ===================
 target                                 specification         frozen               ECO
@@ -106,8 +108,13 @@ banned instance, at most 10% changed instances listed by cause, macros and
 pins unmoved); and the equivalence of the ECO netlist with the RTL (scan
 enable held at 0). Both builds repeat exactly from a clean checkout.
 
-Not checked: the DRC deck ran on 39 of the die's 192 windows, as the command
-draws them, and the markers of the 15 rules that stock blocks break were not
-judged. The split of a six-input AOI or OAI cell ran only on a scratch copy.
-The memories' figures are estimates, as for the frozen design. The release
-runs of the sign-off command on both configurations have not been made.
+Release 1.0 (run release-1) gave SIGNOFF PASS on both configurations under
+the release bars, with every own check passing on both databases.
+
+Not checked: the DRC deck runs on 39 of the die's 192 windows, as the command
+draws them. Ten such draws passed on the ECO's GDS (``--seed`` 2 to 10 after
+the sign-off runs), but the command does not report how they overlap, so the
+rest of the die is unchecked by the deck, and the markers of the rules that
+stock blocks break were not judged. The split of a six-input AOI or OAI cell
+ran only on a scratch copy. The memories' figures are estimates, as for the
+frozen design.
