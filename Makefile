@@ -415,3 +415,4 @@ steer_rule_fails: rtl/iq_pkg.sv $(STEER_DIR)/steer_two_lanes.sv tests/steer_rule
 
 # Kit-update ECO on the frozen routed database
 include eco/eco.mk
+include eco/reset/reset_eco.mk
