@@ -199,6 +199,83 @@ for the plan as written, and *Issue queue interface* now settles each.
        4.4 ns, and the bench runs ``aclk`` at 2.222 ns only.
      - bench runs ``core_reset`` and ``axi_reset``
 
+Review of the reset change
+--------------------------
+
+Release 1.1 replaces the eight-cycle stretch of the core reset flag by a
+handshake: the flag is held until the AXI side's copy of it has come back
+through a synchronizer in the core domain. That change was reviewed before its
+RTL was written, from the requirements, *Issue queue interface* and the change
+itself, by working edges through it at ``s_axi_aclk`` periods of 2.222 ns,
+20 ns and periods that are no multiple of ``clk``. Five faults were found, and
+the RTL patch and *Issue queue interface*, section Core reset at the register
+port, carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At 20 ns a write is accepted on the ``aclk`` edge at which the AXI side
+       sees the flag, so its request and the flag's copy leave together. If
+       the request's synchronizer resolves one ``clk`` edge later than the
+       copy's, the flag has fallen when the request edge arrives, the write is
+       served, and the AXI side answers it with SLVERR.
+     - high
+     - The last request level is held high while the flag is set, not only in
+       reset, so a request that rises up to the flag's fall is never served.
+     - unit bench ``request_race`` (``make reset_request_race``), which
+       delays the request by one ``clk`` edge against the copy
+   * - 2
+     - The change claimed that no transfer is accepted in the return phase of
+       the handshake. A second reset whose flag rises just before an ``aclk``
+       edge leaves ``core_in_reset`` low for two cycles, and a write is then
+       accepted while ``rst_n`` is low.
+     - medium
+     - The specification states the window of two or three ``aclk`` edges
+       before the AXI side sees a core reset, and that a transfer accepted in
+       it is answered with SLVERR and never served.
+     - bench run ``core_pulse``, pairs whose second pulse meets the return of
+       the first handshake
+   * - 3
+     - The cycle rules had the flag fall at the second or third ``clk`` edge
+       after ``rst_n`` rises, one edge early, and counted each synchronizer
+       without its late case.
+     - medium
+     - The rules now count the release synchronizer's three or four edges and
+       one more edge for each synchronizer whose first flop resolves late.
+     - bench run ``core_pulse``, which checks each edge and the bound
+   * - 4
+     - With the returned copy unreset, a four-state simulation whose first
+       core reset is shorter than one ``aclk`` period locks an unknown value
+       into the loop of flag, copy and returned copy, and the ready outputs stay
+       unknown. Silicon is safe with either power-up value.
+     - low
+     - The returned copy's synchronizer is cleared by the core reset.
+     - own check ``unknown_outputs``, and the sign-off command's bench runs
+       on the netlists
+   * - 5
+     - The bound for the port to be ready again held only once a pending
+       SLVERR response had been taken, and the section Resets still spoke of
+       eight core cycles and a synchronizer on both edges.
+     - low
+     - The bounds are stated with that condition, and the section Resets now
+       points to the new section.
+     - bench run ``core_pulse``
+
+The review worked these cases through and found them sound: a one-cycle pulse
+with the port idle at 2.222, 3.0 and 20 ns; a request raised an edge or more
+before the AXI side sees the reset; a write waiting with ready high when
+``rst_n`` falls; an access served just before the reset; both resets together,
+released in either order; an AXI reset alone during the handshake; a stopped
+``s_axi_aclk``; test mode; and dispatch, wakeup, select and issue, which read
+neither the flag nor ``s_axi_aclk``.
+
 Sound and unchecked
 -------------------
 
