@@ -147,7 +147,16 @@
      bit        reset_overlap = 1'b0;
    endclass
  
-@@ -679,43 +691,62 @@
+@@ -672,6 +684,8 @@
+   axi_req  read_queue[$];
+   axi_req  write_now;
+   axi_req  read_now;
++  int      abandoned_writes = 0;
++  int      abandoned_reads = 0;
+   bit        prev_bvalid = 1'b0;
+   bit        prev_bready = 1'b0;
+   bit [1:0]  prev_bresp = 2'd0;
+@@ -679,43 +693,62 @@
    bit        prev_rready = 1'b0;
    bit [1:0]  prev_rresp = 2'd0;
    bit [31:0] prev_rdata = 32'd0;
@@ -230,7 +239,7 @@
      return 1'b0;
    endfunction
  
-@@ -730,7 +761,7 @@
+@@ -730,7 +763,7 @@
    endfunction
  
    function automatic void write_answered(axi_req r);
@@ -239,7 +248,7 @@
      if (r.resp == OKAY && !r.reset_overlap) begin
        model.write_answered();
        uncertain.delete(r.addr);
-@@ -745,7 +776,7 @@
+@@ -745,7 +778,7 @@
    endfunction
  
    function automatic void read_answered(axi_req r);
@@ -248,7 +257,25 @@
      if (r.resp == SLVERR) begin
        if (!r.reset_overlap) fail($sformatf("read of 0x%03h answered SLVERR outside a core reset", r.addr));
      end else if (r.resp != OKAY) begin
-@@ -861,13 +892,26 @@
+@@ -823,7 +856,7 @@
+         if (write_now.w_done) s_axi_wvalid = 1'b0;
+         s_axi_bready = write_now.accepted && write_now.waited >= write_now.response_delay;
+       end else begin
+-        s_axi_bready = 1'b0;
++        s_axi_bready = abandoned_writes != 0;
+       end
+       if (read_now == null && read_queue.size() != 0) begin
+         read_now = read_queue.pop_front();
+@@ -835,7 +868,7 @@
+         if (read_now.accepted) s_axi_arvalid = 1'b0;
+         s_axi_rready = read_now.accepted && read_now.waited >= read_now.response_delay;
+       end else begin
+-        s_axi_rready = 1'b0;
++        s_axi_rready = abandoned_reads != 0;
+       end
+     end
+   end
+@@ -861,19 +894,34 @@
        if (readies) fail("an AXI ready output is high while the AXI side is in reset");
        if (!s_axi_aresetn && (s_axi_bvalid || s_axi_rvalid)) fail("an AXI response is valid during s_axi_aresetn");
      end
@@ -282,7 +309,17 @@
  
      // write channel
      write_open = 1'b0;
-@@ -881,6 +925,7 @@
+     if (write_now != null) write_open = write_now.accepted;
+-    if (s_axi_bvalid && s_axi_aresetn && !write_open)
+-      fail("a write response arrived with no write outstanding");
++    if (s_axi_bvalid && s_axi_aresetn && !write_open) begin
++      if (abandoned_writes == 0) fail("a write response arrived with no write outstanding");
++      else if (s_axi_bready) abandoned_writes--;
++    end
+     if (write_now != null && s_axi_aresetn) begin
+       if (s_axi_awvalid && s_axi_awready) write_now.aw_done = 1'b1;
+       if (s_axi_wvalid && s_axi_wready) write_now.w_done = 1'b1;
+@@ -881,6 +929,7 @@
          write_now.accepted = 1'b1;
          write_now.accept_cycle = model.abs_cycle;
          write_now.accept_time = t;
@@ -290,7 +327,7 @@
          model.write_started(write_now.addr, write_now.data, write_now.strb);
        end else if (s_axi_bvalid && s_axi_bready) begin
          write_now.answered = 1'b1;
-@@ -895,9 +940,9 @@
+@@ -895,22 +944,25 @@
        end
      end
      if (write_now != null) begin
@@ -302,7 +339,17 @@
          fail($sformatf("a write to 0x%03h was accepted and never answered", write_now.addr));
      end
  
-@@ -911,6 +956,7 @@
+     // read channel
+     read_open = 1'b0;
+     if (read_now != null) read_open = read_now.accepted;
+-    if (s_axi_rvalid && s_axi_aresetn && !read_open)
+-      fail("a read response arrived with no read outstanding");
++    if (s_axi_rvalid && s_axi_aresetn && !read_open) begin
++      if (abandoned_reads == 0) fail("a read response arrived with no read outstanding");
++      else if (s_axi_rready) abandoned_reads--;
++    end
+     if (read_now != null && s_axi_aresetn) begin
+       if (!read_now.accepted && s_axi_arvalid && s_axi_arready) begin
          read_now.accepted = 1'b1;
          read_now.accept_cycle = model.abs_cycle;
          read_now.accept_time = t;
@@ -310,7 +357,7 @@
        end else if (read_now.accepted && s_axi_rvalid && s_axi_rready) begin
          read_now.answered = 1'b1;
          read_now.resp = s_axi_rresp;
-@@ -925,9 +971,9 @@
+@@ -925,9 +977,9 @@
        end
      end
      if (read_now != null) begin
@@ -322,7 +369,7 @@
          fail($sformatf("a read of 0x%03h was accepted and never answered", read_now.addr));
      end
  
-@@ -938,6 +984,8 @@
+@@ -938,6 +990,8 @@
      prev_rready = s_axi_rready;
      prev_rresp = s_axi_rresp;
      prev_rdata = s_axi_rdata;
@@ -331,3 +378,304 @@
    end
  
    int axi_edges_since_release = 0;
+@@ -2288,6 +2342,277 @@
+     end
+   endtask
+ 
++  // One-cycle core reset pulses in mid-traffic
++
++  realtime last_clk_rise = 0.0;
++  realtime last_aclk_rise = 0.0;
++
++  always @(posedge clk) last_clk_rise = $realtime;
++  always @(posedge s_axi_aclk) last_aclk_rise = $realtime;
++
++  // Transfers still queued at the master have not been offered, so it can drop them.
++  function automatic void withdraw_unoffered();
++    foreach (write_queue[i]) write_queue[i].done = 1'b1;
++    foreach (read_queue[i]) read_queue[i].done = 1'b1;
++    write_queue.delete();
++    read_queue.delete();
++  endfunction
++
++  // After a failure the bench lets go of transfers that the port will never finish, so
++  // that the run ends with its report instead of a hang. A late response to one of them
++  // is taken without a check.
++  function automatic void abandon_transfers();
++    withdraw_unoffered();
++    if (write_now != null) begin
++      if (write_now.accepted) abandoned_writes++;
++      write_now.done = 1'b1;
++      write_dropped(write_now);
++      write_now = null;
++    end
++    if (read_now != null) begin
++      if (read_now.accepted) abandoned_reads++;
++      read_now.done = 1'b1;
++      read_now = null;
++    end
++    s_axi_awvalid = 1'b0;
++    s_axi_wvalid = 1'b0;
++    s_axi_arvalid = 1'b0;
++  endfunction
++
++  task automatic axi_wait_within(axi_req r, realtime limit_ns, string what);
++    realtime deadline = $realtime + limit_ns;
++    while (!r.done && $realtime < deadline) tick();
++    if (!r.done) begin
++      fail($sformatf("%s was not %s within %0.1f ns", what, r.accepted ? "answered" : "accepted", limit_ns));
++      abandon_transfers();
++    end
++  endtask
++
++  task automatic expect_register(bit [11:0] addr, bit [31:0] value, string what);
++    axi_req r = axi_read_start(addr);
++    r.expect_given = 1'b1;
++    r.expect_data = value;
++    axi_wait_within(r, 40.0 * aclk_period_ns, what);
++    if (r.answered && r.resp != OKAY) fail($sformatf("%s was answered %0d", what, r.resp));
++  endtask
++
++  task automatic write_register(bit [11:0] addr, bit [31:0] value);
++    axi_req r = axi_write_start(addr, value);
++    axi_wait_within(r, 40.0 * aclk_period_ns, $sformatf("the write to 0x%03h", addr));
++    if (r.answered && r.resp != OKAY) fail($sformatf("the write to 0x%03h was answered %0d", addr, r.resp));
++  endtask
++
++  // rst_n falls now, or a little later where now is too close to a rising edge of clk, and
++  // rises again after exactly one rising edge. The first bundle offered through the reset
++  // is returned as held.
++  task automatic core_pulse(output int index, output tb_bundle held, output real phase);
++    realtime into_cycle = $realtime - last_clk_rise;
++    if (into_cycle < 0.15) #(0.15 - into_cycle);
++    else if (into_cycle > clk_period_ns - 0.2) #(clk_period_ns - into_cycle + 0.2);
++    phase = ($realtime - last_aclk_rise) / aclk_period_ns;
++    rst_n = 1'b0;
++    kill_waiting();
++    forget_in_flight(now() + 1);
++    withdraw_unoffered();
++    held = push(new_op(ALU, 1, 2, workload_dst()), new_op(MUL, 3, -1, workload_dst()), new_op(BRANCH, 4, -1, -1),
++                new_op(ALU, 5, 6, -1));
++    @(posedge clk);
++    index = reset_fall.size() - 1;
++    #0.3;
++    rst_n = 1'b1;
++  endtask
++
++  // Dispatch leaves reset on its own clock: the held bundle transfers in the first cycle
++  // out of reset, and its oldest op issues five cycles later.
++  task automatic dispatch_resumes(tb_bundle held, int pulse);
++    longint out_of_reset;
++    while (model.in_reset) begin
++      require(!model.last_transfer, "a bundle transferred during the core reset");
++      tick();
++    end
++    out_of_reset = now();
++    while (held.transfer_cycle < 0 && now() < out_of_reset + 20) tick();
++    if (held.transfer_cycle != out_of_reset)
++      fail($sformatf("pulse %0d: the bundle held through the core reset transferred in cycle %0d, the first cycle out of reset is %0d",
++                     pulse, held.transfer_cycle, out_of_reset));
++    tick_until(out_of_reset + 8);
++    expect_issue(held.lane[0], out_of_reset + 5, $sformatf("pulse %0d: op held through the core reset", pulse));
++  endtask
++
++  // The port side after core reset index: every transfer taken before the port let go
++  // is answered by the next edge, the access offered in the first cycle after that is
++  // taken at the second edge and served, and the control registers hold their reset
++  // values. A register that a held write reaches is left to the model.
++  task automatic port_resumes(int index, int pulse, bit write_first);
++    axi_req    open_write;
++    axi_req    open_read;
++    axi_req    held_write;
++    axi_req    first [$];
++    axi_req    write_after;
++    axi_req    read_after;
++    bit [11:0] targets [5];
++    bit [11:0] addr;
++    bit [11:0] held_addr = 12'hFFF;
++    bit [31:0] value;
++    int        first_edge = -1;
++    realtime   first_time = 0.0;
++    realtime   bound = 6.0 * clk_period_ns + 6.0 * aclk_period_ns;
++
++    targets = '{CTRL, PERIOD, DOWN, UP, RATIO};
++    addr = targets[2 + pulse % 3];
++    value = addr == UP ? 32'h0000_1000 + 32'(pulse) : 32'h0000_0020 + 32'(pulse);
++
++    while (reset_released[index] == NEVER_NS) @(port_released);
++    if (write_now != null) begin
++      if (write_now.accepted) open_write = write_now;
++      else held_write = write_now;
++    end
++    if (read_now != null) begin
++      if (read_now.accepted) open_read = read_now;
++      else first.push_back(read_now);
++    end
++    if (held_write != null) begin
++      held_addr = held_write.addr;
++      first.push_back(held_write);
++    end
++    if (write_first) begin
++      write_after = axi_write_start(addr, value);
++      first.push_back(write_after);
++    end
++    read_after = axi_read_start(addr);
++    if (write_first || held_addr != addr) begin
++      read_after.expect_given = 1'b1;
++      read_after.expect_data = write_first ? value : model.control_word(CONTROL_RESET, addr);
++    end
++    first.push_back(read_after);
++
++    @(posedge s_axi_aclk);
++    if (open_write != null)
++      if (!open_write.answered)
++        fail($sformatf("pulse %0d: a write taken before the core reset was still open when the port let go of it", pulse));
++    if (open_read != null)
++      if (!open_read.answered)
++        fail($sformatf("pulse %0d: a read taken before the core reset was still open when the port let go of it", pulse));
++
++    foreach (first[i]) axi_wait_within(first[i], 40.0 * aclk_period_ns, $sformatf("pulse %0d: the access after the core reset", pulse));
++    foreach (first[i])
++      if (first[i].accepted && (first_edge < 0 || first[i].accept_edge < first_edge)) begin
++        first_edge = first[i].accept_edge;
++        first_time = first[i].accept_time;
++      end
++    if (first_edge < 0) begin
++      fail($sformatf("pulse %0d: no access was taken after the core reset", pulse));
++    end else begin
++      if (first_edge != reset_released_edge[index] + 2)
++        fail($sformatf("pulse %0d: the access offered in the first cycle after the port let go of the core reset was taken %0d aclk edges after, expected 2",
++                       pulse, first_edge - reset_released_edge[index]));
++      if (first_time - reset_fall[index] > bound)
++        fail($sformatf("pulse %0d: the first access after the core reset was taken %0.3f ns after rst_n fell, the bound is %0.3f ns",
++                       pulse, first_time - reset_fall[index], bound));
++    end
++    if (write_after != null)
++      if (write_after.answered && write_after.resp != OKAY)
++        fail($sformatf("pulse %0d: the write after the core reset was answered %0d", pulse, write_after.resp));
++    if (read_after.answered && read_after.resp != OKAY)
++      fail($sformatf("pulse %0d: the read after the core reset was answered %0d", pulse, read_after.resp));
++
++    foreach (targets[i])
++      if (targets[i] != addr && targets[i] != held_addr)
++        expect_register(targets[i], model.control_word(CONTROL_RESET, targets[i]),
++                        $sformatf("pulse %0d: the read of 0x%03h after the core reset", pulse, targets[i]));
++    for (int q = 0; q < 4; q++) void'(axi_read_start(queue_register(q, 4 * (pulse % 6))));
++
++    $display("INFO core_pulse pulse %0d: rst_n fell at %0.3f ns, the port could show it from %0.3f ns, let go at %0.3f ns, first access taken at %0.3f ns",
++             pulse, reset_fall[index], reset_visible[index], reset_released[index], first_time);
++  endtask
++
++  // Control registers away from their reset values, then a stream of transfers that is
++  // still under way when rst_n falls, some aclk edges and a part of a period later
++  task automatic traffic_then_pulse(int pulse, int edges, real part, output int index, output tb_bundle held);
++    real phase;
++    write_register(CTRL, 32'h6);
++    write_register(PERIOD, 32'd5 + 32'(pulse % 6));
++    write_register(DOWN, 32'd17 + 32'(pulse));
++    write_register(UP, 32'h0000_0400 + 32'(pulse));
++    write_register(RATIO, 32'd40 + 32'(pulse));
++    for (int k = 0; k < 4; k++) begin
++      void'(axi_write_start(k % 2 ? UP : RATIO, 32'h0000_0050 + 32'(16 * pulse + k)));
++      void'(axi_read_start(k % 2 ? DOWN : queue_register(k, 4)));
++    end
++    repeat (edges) @(posedge s_axi_aclk);
++    #(part * aclk_period_ns);
++    core_pulse(index, held, phase);
++    $display("INFO core_pulse pulse %0d: rst_n falls %0d aclk edges into the traffic, at %0.2f of a period", pulse, edges, phase);
++  endtask
++
++  task automatic test_core_pulse();
++    int       singles = 8;
++    int       pairs = 5;
++    int       index;
++    int       pulse = 0;
++    tb_bundle held;
++
++    ctr_commit = 3'd4;
++    ctr_fetch = 3'd4;
++    workload_tag = 64;
++    workload_mixed = 1'b1;
++    workload_on = 1'b1;
++    tick(20);
++
++    // single pulses at phases spread over one aclk period
++    for (int i = 0; i < singles && failures < 40; i++) begin
++      traffic_then_pulse(pulse, 1 + (3 * i) % 7, (i + 0.5) / singles, index, held);
++      fork
++        dispatch_resumes(held, pulse);
++        port_resumes(index, pulse, i % 2 == 0);
++      join
++      pulse++;
++    end
++
++    // Pairs, whose second pulse falls while the port is still letting go of the first:
++    // just after the flag falls, when the port first samples it low or up to most of a
++    // period after that, and just after the port has let go while the core still holds
++    // its acknowledge, with a write held at the port.
++    for (int i = 0; i < pairs && failures < 40; i++) begin
++      int       first_index;
++      tb_bundle first_held;
++      real      phase;
++      traffic_then_pulse(pulse, 2 + i, (i + 0.25) / pairs, first_index, first_held);
++      case (i)
++        0: begin
++          do begin
++            @(posedge clk);
++            #0.05;
++          end while (model.link.flag !== 1'b0);
++        end
++        1, 2, 3: begin
++          for (int k = 0; k < 20 && model.link.port_meta !== 1'b1; k++) @(posedge s_axi_aclk);
++          do begin
++            @(posedge s_axi_aclk);
++            #0.05;
++          end while (model.link.port_meta !== 1'b0);
++          #((i - 1) * 0.45 * aclk_period_ns);
++        end
++        default: begin
++          void'(axi_write_start(RATIO, 32'd99));
++          while (reset_released[first_index] == NEVER_NS) @(port_released);
++          #0.2;
++        end
++      endcase
++      core_pulse(index, held, phase);
++      $display("INFO core_pulse pulse %0d: second of a pair, %0.3f ns after the first, at %0.2f of a period",
++               pulse, reset_fall[index] - reset_fall[first_index], phase);
++      fork
++        dispatch_resumes(held, pulse);
++        port_resumes(index, pulse, i % 2 == 1);
++      join
++      pulse++;
++    end
++    $display("FIGURE core_pulse_pulses %0d", pulse);
++    workload_on = 1'b0;
++    if (failures != 0) abandon_transfers();
++  endtask
++
+   // Random traffic against the model
+ 
+   int     random_phase = 0;
+@@ -2423,12 +2748,14 @@
+ 
+   initial begin
+     int seed = 1;
++    void'($value$plusargs("aclk_period_ns=%f", aclk_period_ns));
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+     void'($value$plusargs("seed=%d", seed));
+     void'($urandom(seed));
+     case (test_name)
+       "resize": watchdog_cycles = 30000;
+       "idle": watchdog_cycles = 12000;
++      "core_pulse": watchdog_cycles = 20000 + int'(3000.0 * aclk_period_ns);
+       default: watchdog_cycles = 20000;
+     endcase
+     fork
+@@ -2451,6 +2778,7 @@
+       "flush": test_flush();
+       "core_reset": test_core_reset();
+       "axi_reset": test_axi_reset();
++      "core_pulse": test_core_pulse();
+       "random": test_random();
+       default: fail($sformatf("unknown run %s", test_name));
+     endcase
