@@ -23,3 +23,5 @@ $(RESET_OLD_SRC)/patched.stamp: $(RTL_FILES) $(RTL_LIST) $(BENCH_FILES) $(RTL_MO
 
 .PHONY: reset_sources
 reset_sources: $(RESET_SRC)/patched.stamp $(RESET_OLD_SRC)/patched.stamp
+
+include eco/reset/bench.mk
