@@ -1,12 +1,13 @@
 --- a/tb/iq_model.sv
 +++ b/tb/iq_model.sv
-@@ -109,6 +109,60 @@
+@@ -109,6 +109,61 @@
      int stall_count [QUEUES];
    } iq_resize_t;
  
 +  // Core reset flag and its acknowledge from the register port. The flag is set at every
 +  // clk edge in reset and falls at the first edge out of reset at which reset_seen is high.
-+  // The port sees it through two aclk flops and returns it through two clk flops. Each
++  // The port sees it through two aclk flops and returns it through two clk flops, which
++  // the core reset clears, so only a copy sampled after the reset clears the flag. Each
 +  // crossing takes the other clock's value from before its edge, also when both clocks
 +  // rise at the same instant, as the design's flops do.
 +  class iq_reset_link;
@@ -31,8 +32,8 @@
 +    function void core_edge(bit in_reset, realtime now);
 +      logic seen = reset_seen;
 +      logic next = flag;
-+      reset_seen = core_meta;
-+      core_meta = core_in_reset_at(now);
++      reset_seen = in_reset ? 1'b0 : core_meta;
++      core_meta = in_reset ? 1'b0 : core_in_reset_at(now);
 +      if (in_reset) next = 1'b1;
 +      else if (seen === 1'b1) next = 1'b0;
 +      if (next !== flag) begin
@@ -61,7 +62,7 @@
    class iq_model;
      int entries_per_bank;
      int release_cycles = 2;
-@@ -120,6 +174,9 @@
+@@ -120,6 +175,9 @@
      // reset and time
      bit     started = 1'b0;
      bit     in_reset = 1'b0;
@@ -71,7 +72,7 @@
      int     release_left = 0;
      longint abs_cycle = 0;
      longint timer = 0;
-@@ -622,6 +679,10 @@
+@@ -622,6 +680,10 @@
      // holds the outputs of the next cycle.
      function void step(iq_inputs_t in);
        record_registers();
@@ -139,15 +140,16 @@
  
    // Ops as rename sends them
  
-@@ -665,6 +676,7 @@
+@@ -665,6 +676,8 @@
      realtime   offer_time = 0.0;
      realtime   accept_time = 0.0;
      realtime   answer_time = 0.0;
 +    int        accept_edge = -1;
++    bit        accept_flagged = 1'b0;
      bit        reset_overlap = 1'b0;
    endclass
  
-@@ -672,6 +684,8 @@
+@@ -672,6 +685,8 @@
    axi_req  read_queue[$];
    axi_req  write_now;
    axi_req  read_now;
@@ -156,7 +158,7 @@
    bit        prev_bvalid = 1'b0;
    bit        prev_bready = 1'b0;
    bit [1:0]  prev_bresp = 2'd0;
-@@ -679,43 +693,62 @@
+@@ -679,43 +694,85 @@
    bit        prev_rready = 1'b0;
    bit [1:0]  prev_rresp = 2'd0;
    bit [31:0] prev_rdata = 32'd0;
@@ -166,19 +168,22 @@
 +  // Core resets as the AXI side sees them, after the model's reset link. For each fall of
 +  // rst_n we keep the clk edge that sets the flag, the second aclk edge after it (from
 +  // which the port can show the reset), and the aclk edge at which the port has let go of
-+  // it again.
++  // it again. For the rise we keep whether both aclk flops already held the flag then.
 +  localparam real NEVER_NS = 1.0e15;
  
 -  // Core resets as the AXI side sees them: from the fall of rst_n until it has
 -  // seen the core leave reset
    realtime reset_fall [$];
 -  realtime reset_out [$];
++  realtime reset_rise [$];
 +  realtime reset_flagged [$];
 +  realtime reset_visible [$];
 +  realtime reset_released [$];
 +  int      reset_flag_edges [$];
 +  int      reset_released_edge [$];
++  bit      reset_seen_at_rise [$];
 +  int      aclk_edges = 0;
++  int      flagged_accepts = 0;
 +  event    port_released;
  
    // Registers that a reset may have left at one of several values
@@ -187,11 +192,20 @@
    always @(negedge rst_n) begin
      reset_fall.push_back($realtime);
 -    reset_out.push_back(1.0e15);
++    reset_rise.push_back(NEVER_NS);
++    reset_seen_at_rise.push_back(1'b0);
 +    reset_flagged.push_back(NEVER_NS);
 +    reset_visible.push_back(NEVER_NS);
 +    reset_released.push_back(NEVER_NS);
 +    reset_flag_edges.push_back(0);
 +    reset_released_edge.push_back(-1);
++  end
++
++  always @(posedge rst_n) begin
++    if (reset_rise.size() != 0) begin
++      reset_rise[$] = $realtime;
++      reset_seen_at_rise[$] = model.link.core_in_reset === 1'b1 && model.link.port_meta === 1'b1;
++    end
    end
  
 +  // A write answered between the fall of rst_n and the clk edge that resets the registers
@@ -207,9 +221,20 @@
 -  // core reset for at least eight core cycles and until two or three of its cycles
 -  // after the core leaves reset.
 -  function automatic bit core_reset_window(realtime t);
++  // A request that the port raises at an edge before which the flag was set must never
++  // be served, because the register file holds its last request level high while the
++  // flag is set.
 +  always @(posedge s_axi_aclk) begin
 +    model.link.port_edge($realtime);
 +    aclk_edges++;
++    if (write_now != null && write_now.accept_edge == aclk_edges && model.link.flag_at($realtime) === 1'b1) begin
++      write_now.accept_flagged = 1'b1;
++      flagged_accepts++;
++    end
++    if (read_now != null && read_now.accept_edge == aclk_edges && model.link.flag_at($realtime) === 1'b1) begin
++      read_now.accept_flagged = 1'b1;
++      flagged_accepts++;
++    end
      foreach (reset_fall[i]) begin
 -      realtime hold_end = reset_out[i] > reset_fall[i] + 8.0 * clk_period_ns ? reset_out[i]
 -                                                                              : reset_fall[i] + 8.0 * clk_period_ns;
@@ -239,25 +264,29 @@
      return 1'b0;
    endfunction
  
-@@ -730,7 +763,7 @@
+@@ -730,7 +787,9 @@
    endfunction
  
    function automatic void write_answered(axi_req r);
 -    r.reset_overlap = core_reset_overlaps(r.accept_time - ACLK_PERIOD_NS, r.answer_time);
 +    r.reset_overlap = core_reset_overlaps(r.accept_time - aclk_period_ns, r.answer_time);
++    if (r.accept_flagged && r.resp != SLVERR)
++      fail($sformatf("a write to 0x%03h taken while the core reset flag was set was answered %0d, not SLVERR", r.addr, r.resp));
      if (r.resp == OKAY && !r.reset_overlap) begin
        model.write_answered();
        uncertain.delete(r.addr);
-@@ -745,7 +778,7 @@
+@@ -745,7 +804,9 @@
    endfunction
  
    function automatic void read_answered(axi_req r);
 -    r.reset_overlap = core_reset_overlaps(r.accept_time - ACLK_PERIOD_NS, r.answer_time);
 +    r.reset_overlap = core_reset_overlaps(r.accept_time - aclk_period_ns, r.answer_time);
++    if (r.accept_flagged && r.resp != SLVERR)
++      fail($sformatf("a read of 0x%03h taken while the core reset flag was set was answered %0d, not SLVERR", r.addr, r.resp));
      if (r.resp == SLVERR) begin
        if (!r.reset_overlap) fail($sformatf("read of 0x%03h answered SLVERR outside a core reset", r.addr));
      end else if (r.resp != OKAY) begin
-@@ -823,7 +856,7 @@
+@@ -823,7 +884,7 @@
          if (write_now.w_done) s_axi_wvalid = 1'b0;
          s_axi_bready = write_now.accepted && write_now.waited >= write_now.response_delay;
        end else begin
@@ -266,7 +295,7 @@
        end
        if (read_now == null && read_queue.size() != 0) begin
          read_now = read_queue.pop_front();
-@@ -835,7 +868,7 @@
+@@ -835,7 +896,7 @@
          if (read_now.accepted) s_axi_arvalid = 1'b0;
          s_axi_rready = read_now.accepted && read_now.waited >= read_now.response_delay;
        end else begin
@@ -275,7 +304,7 @@
        end
      end
    end
-@@ -861,19 +894,34 @@
+@@ -861,19 +922,34 @@
        if (readies) fail("an AXI ready output is high while the AXI side is in reset");
        if (!s_axi_aresetn && (s_axi_bvalid || s_axi_rvalid)) fail("an AXI response is valid during s_axi_aresetn");
      end
@@ -319,7 +348,7 @@
      if (write_now != null && s_axi_aresetn) begin
        if (s_axi_awvalid && s_axi_awready) write_now.aw_done = 1'b1;
        if (s_axi_wvalid && s_axi_wready) write_now.w_done = 1'b1;
-@@ -881,6 +929,7 @@
+@@ -881,6 +957,7 @@
          write_now.accepted = 1'b1;
          write_now.accept_cycle = model.abs_cycle;
          write_now.accept_time = t;
@@ -327,7 +356,7 @@
          model.write_started(write_now.addr, write_now.data, write_now.strb);
        end else if (s_axi_bvalid && s_axi_bready) begin
          write_now.answered = 1'b1;
-@@ -895,22 +944,25 @@
+@@ -895,22 +972,25 @@
        end
      end
      if (write_now != null) begin
@@ -357,7 +386,7 @@
        end else if (read_now.accepted && s_axi_rvalid && s_axi_rready) begin
          read_now.answered = 1'b1;
          read_now.resp = s_axi_rresp;
-@@ -925,9 +977,9 @@
+@@ -925,9 +1005,9 @@
        end
      end
      if (read_now != null) begin
@@ -369,7 +398,7 @@
          fail($sformatf("a read of 0x%03h was accepted and never answered", read_now.addr));
      end
  
-@@ -938,6 +990,8 @@
+@@ -938,6 +1018,8 @@
      prev_rready = s_axi_rready;
      prev_rresp = s_axi_rresp;
      prev_rdata = s_axi_rdata;
@@ -378,7 +407,34 @@
    end
  
    int axi_edges_since_release = 0;
-@@ -2288,6 +2342,277 @@
+@@ -2027,6 +2109,7 @@
+     bit        moved [5];
+     bit [31:0] value;
+     longint    out_of_reset;
++    realtime   rise_time;
+ 
+     // forced counts take every queue down to one bank and then up to two
+     reg_write(PERIOD, 32'd0);
+@@ -2087,6 +2170,8 @@
+     tick(12);
+     #0.1;
+     rst_n = 1'b1;
++    rise_time = $realtime;
++    require(reset_seen_at_rise[$], "the port had not seen the 12-cycle core reset when rst_n rose");
+     @(negedge s_axi_aclk);
+     write_after = axi_write_start(UP, 32'h0000_1234);
+     read_after = axi_read_start(UP);
+@@ -2101,6 +2186,9 @@
+     axi_wait(write_after);
+     axi_wait(read_after);
+     require(write_after.resp == OKAY && read_after.resp == OKAY, "an access after the core reset was refused");
++    if (write_after.accept_time + SAMPLE_LEAD_NS - rise_time > 7.0 * clk_period_ns + 5.0 * aclk_period_ns)
++      fail($sformatf("the write after the core reset was taken %0.3f ns after rst_n rose, the bound is %0.3f ns",
++                     write_after.accept_time + SAMPLE_LEAD_NS - rise_time, 7.0 * clk_period_ns + 5.0 * aclk_period_ns));
+     require(first_bundle.transfer_cycle == out_of_reset,
+             $sformatf("the bundle held through the core reset transferred in cycle %0d, the first cycle out of reset is %0d",
+                       first_bundle.transfer_cycle, out_of_reset));
+@@ -2288,6 +2376,292 @@
      end
    endtask
  
@@ -496,7 +552,9 @@
 +    bit [31:0] value;
 +    int        first_edge = -1;
 +    realtime   first_time = 0.0;
-+    realtime   bound = 6.0 * clk_period_ns + 6.0 * aclk_period_ns;
++    realtime   taken_ns;
++    realtime   pulse_bound = 6.0 * clk_period_ns + 8.0 * aclk_period_ns;
++    realtime   seen_bound = 7.0 * clk_period_ns + 5.0 * aclk_period_ns;
 +
 +    targets = '{CTRL, PERIOD, DOWN, UP, RATIO};
 +    addr = targets[2 + pulse % 3];
@@ -546,9 +604,14 @@
 +      if (first_edge != reset_released_edge[index] + 2)
 +        fail($sformatf("pulse %0d: the access offered in the first cycle after the port let go of the core reset was taken %0d aclk edges after, expected 2",
 +                       pulse, first_edge - reset_released_edge[index]));
-+      if (first_time - reset_fall[index] > bound)
++      // The handshake is taken at the aclk edge after the sample
++      taken_ns = first_time + SAMPLE_LEAD_NS;
++      if (taken_ns - reset_fall[index] > pulse_bound)
 +        fail($sformatf("pulse %0d: the first access after the core reset was taken %0.3f ns after rst_n fell, the bound is %0.3f ns",
-+                       pulse, first_time - reset_fall[index], bound));
++                       pulse, taken_ns - reset_fall[index], pulse_bound));
++      if (reset_seen_at_rise[index] && taken_ns - reset_rise[index] > seen_bound)
++        fail($sformatf("pulse %0d: the first access after a core reset that the port had seen was taken %0.3f ns after rst_n rose, the bound is %0.3f ns",
++                       pulse, taken_ns - reset_rise[index], seen_bound));
 +    end
 +    if (write_after != null)
 +      if (write_after.answered && write_after.resp != OKAY)
@@ -562,8 +625,9 @@
 +                        $sformatf("pulse %0d: the read of 0x%03h after the core reset", pulse, targets[i]));
 +    for (int q = 0; q < 4; q++) void'(axi_read_start(queue_register(q, 4 * (pulse % 6))));
 +
-+    $display("INFO core_pulse pulse %0d: rst_n fell at %0.3f ns, the port could show it from %0.3f ns, let go at %0.3f ns, first access taken at %0.3f ns",
-+             pulse, reset_fall[index], reset_visible[index], reset_released[index], first_time);
++    $display("INFO core_pulse pulse %0d: rst_n fell at %0.3f ns, the port could show it from %0.3f ns, let go at %0.3f ns, first access taken at %0.3f ns, %0.3f ns after the fall%s",
++             pulse, reset_fall[index], reset_visible[index], reset_released[index], taken_ns, taken_ns - reset_fall[index],
++             reset_seen_at_rise[index] ? $sformatf(" and %0.3f ns after the rise, which the port had seen", taken_ns - reset_rise[index]) : "");
 +  endtask
 +
 +  // Control registers away from their reset values, then a stream of transfers that is
@@ -585,13 +649,14 @@
 +    $display("INFO core_pulse pulse %0d: rst_n falls %0d aclk edges into the traffic, at %0.2f of a period", pulse, edges, phase);
 +  endtask
 +
-+  task automatic test_core_pulse();
++  // Pulses are numbered from 0, and pulse ends as their count.
++  task automatic core_pulse_sequence(output int pulse);
 +    int       singles = 8;
 +    int       pairs = 5;
 +    int       index;
-+    int       pulse = 0;
 +    tb_bundle held;
 +
++    pulse = 0;
 +    ctr_commit = 3'd4;
 +    ctr_fetch = 3'd4;
 +    workload_tag = 64;
@@ -648,15 +713,21 @@
 +      join
 +      pulse++;
 +    end
-+    $display("FIGURE core_pulse_pulses %0d", pulse);
 +    workload_on = 1'b0;
 +    if (failures != 0) abandon_transfers();
++  endtask
++
++  task automatic test_core_pulse();
++    int pulse;
++    core_pulse_sequence(pulse);
++    $display("FIGURE core_pulse_pulses %0d", pulse);
++    $display("FIGURE core_pulse_flagged_accepts %0d", flagged_accepts);
 +  endtask
 +
    // Random traffic against the model
  
    int     random_phase = 0;
-@@ -2423,12 +2748,14 @@
+@@ -2423,12 +2797,14 @@
  
    initial begin
      int seed = 1;
@@ -671,7 +742,7 @@
        default: watchdog_cycles = 20000;
      endcase
      fork
-@@ -2451,6 +2778,7 @@
+@@ -2451,6 +2827,7 @@
        "flush": test_flush();
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
