@@ -1,12 +1,15 @@
 # Testbench runs of the reset ECO, included by eco/reset/reset_eco.mk
 
 # One-cycle core reset pulses in mid-traffic, with the register clock at 20 ns, at its
-# specified 2.222 ns, and at 5 ns, which is no multiple of the core clock
+# specified 2.222 ns, and at 5 ns, which is no multiple of the core clock. The sweep runs
+# the same pulses at the three periods in one simulation, and is the run that the
+# sign-off bench takes.
 RESET_BENCH_DIR := $(RESET_ECO_DIR)/bench
-RESET_RUNS := core_pulse_20ns core_pulse_2222ps core_pulse_5ns
+RESET_RUNS := core_pulse_20ns core_pulse_2222ps core_pulse_5ns core_pulse_sweep
 RESET_ARGS_core_pulse_20ns := +test=core_pulse +aclk_period_ns=20.0
 RESET_ARGS_core_pulse_2222ps := +test=core_pulse +aclk_period_ns=2.222
 RESET_ARGS_core_pulse_5ns := +test=core_pulse +aclk_period_ns=5.0
+RESET_ARGS_core_pulse_sweep := +test=core_pulse_sweep
 
 .PHONY: reset_bench reset_bench_1_0
 reset_bench reset_bench_1_0: TOOL_THREADS := 2

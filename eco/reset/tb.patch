@@ -1,6 +1,6 @@
 --- a/tb/iq_model.sv
 +++ b/tb/iq_model.sv
-@@ -109,6 +109,61 @@
+@@ -109,6 +109,66 @@
      int stall_count [QUEUES];
    } iq_resize_t;
  
@@ -57,12 +57,17 @@
 +    function bit released();
 +      return core_in_reset === 1'b0 && port_meta === 1'b0;
 +    endfunction
++
++    // No flop of the link holds the flag, on either side
++    function bit quiet();
++      return released() && flag === 1'b0 && core_meta === 1'b0 && reset_seen === 1'b0;
++    endfunction
 +  endclass
 +
    class iq_model;
      int entries_per_bank;
      int release_cycles = 2;
-@@ -120,6 +175,9 @@
+@@ -120,6 +180,9 @@
      // reset and time
      bit     started = 1'b0;
      bit     in_reset = 1'b0;
@@ -72,7 +77,7 @@
      int     release_left = 0;
      longint abs_cycle = 0;
      longint timer = 0;
-@@ -622,6 +680,10 @@
+@@ -622,6 +685,10 @@
      // holds the outputs of the next cycle.
      function void step(iq_inputs_t in);
        record_registers();
@@ -434,7 +439,7 @@
      require(first_bundle.transfer_cycle == out_of_reset,
              $sformatf("the bundle held through the core reset transferred in cycle %0d, the first cycle out of reset is %0d",
                        first_bundle.transfer_cycle, out_of_reset));
-@@ -2288,6 +2376,292 @@
+@@ -2288,6 +2376,325 @@
      end
    endtask
  
@@ -724,10 +729,43 @@
 +    $display("FIGURE core_pulse_flagged_accepts %0d", flagged_accepts);
 +  endtask
 +
++  // The register clock changes only while the port is idle and no flop of the reset link
++  // holds the flag. The clock generator takes the new period from its next half cycle.
++  task automatic change_aclk_period(real period_ns);
++    realtime deadline = $realtime + 200.0 * aclk_period_ns;
++    while ($realtime < deadline &&
++           (write_queue.size() != 0 || read_queue.size() != 0 || write_now != null || read_now != null ||
++            s_axi_bvalid || s_axi_rvalid || !rst_n || !s_axi_aresetn || model.in_reset || !model.link.quiet()))
++      tick();
++    if ($realtime >= deadline) begin
++      fail($sformatf("the register port did not go idle before the change to %0.3f ns", period_ns));
++      abandon_transfers();
++    end
++    repeat (2) @(posedge s_axi_aclk);
++    aclk_period_ns = period_ns;
++    repeat (4) @(posedge s_axi_aclk);
++    $display("INFO core_pulse_sweep: s_axi_aclk period %0.3f ns from %0.3f ns", period_ns, $realtime);
++  endtask
++
++  // The core_pulse sequence at 20 ns, at the specified 2.222 ns and at 5 ns, in one run
++  task automatic test_core_pulse_sweep();
++    real periods [3] = '{20.0, 2.222, 5.0};
++    int  total = 0;
++    foreach (periods[i]) begin
++      int pulses;
++      change_aclk_period(periods[i]);
++      core_pulse_sequence(pulses);
++      total += pulses;
++      $display("INFO core_pulse_sweep: %0d pulses at %0.3f ns, %0d failures so far", pulses, periods[i], failures);
++    end
++    $display("FIGURE core_pulse_pulses %0d", total);
++    $display("FIGURE core_pulse_flagged_accepts %0d", flagged_accepts);
++  endtask
++
    // Random traffic against the model
  
    int     random_phase = 0;
-@@ -2423,12 +2797,14 @@
+@@ -2423,12 +2830,15 @@
  
    initial begin
      int seed = 1;
@@ -739,14 +777,16 @@
        "resize": watchdog_cycles = 30000;
        "idle": watchdog_cycles = 12000;
 +      "core_pulse": watchdog_cycles = 20000 + int'(3000.0 * aclk_period_ns);
++      "core_pulse_sweep": watchdog_cycles = 60000 + int'(3000.0 * (20.0 + 2.222 + 5.0));
        default: watchdog_cycles = 20000;
      endcase
      fork
-@@ -2451,6 +2827,7 @@
+@@ -2451,6 +2861,8 @@
        "flush": test_flush();
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
 +      "core_pulse": test_core_pulse();
++      "core_pulse_sweep": test_core_pulse_sweep();
        "random": test_random();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
