@@ -420,16 +420,17 @@
  
      // forced counts take every queue down to one bank and then up to two
      reg_write(PERIOD, 32'd0);
-@@ -2087,6 +2170,8 @@
+@@ -2087,6 +2170,9 @@
      tick(12);
      #0.1;
      rst_n = 1'b1;
 +    rise_time = $realtime;
-+    require(reset_seen_at_rise[$], "the port had not seen the 12-cycle core reset when rst_n rose");
++    require(model.link.core_in_reset === 1'b1 && model.link.port_meta === 1'b1,
++            "the port had not seen the 12-cycle core reset when rst_n rose");
      @(negedge s_axi_aclk);
      write_after = axi_write_start(UP, 32'h0000_1234);
      read_after = axi_read_start(UP);
-@@ -2101,6 +2186,9 @@
+@@ -2101,6 +2187,9 @@
      axi_wait(write_after);
      axi_wait(read_after);
      require(write_after.resp == OKAY && read_after.resp == OKAY, "an access after the core reset was refused");
@@ -439,7 +440,7 @@
      require(first_bundle.transfer_cycle == out_of_reset,
              $sformatf("the bundle held through the core reset transferred in cycle %0d, the first cycle out of reset is %0d",
                        first_bundle.transfer_cycle, out_of_reset));
-@@ -2288,6 +2376,325 @@
+@@ -2288,6 +2377,325 @@
      end
    endtask
  
@@ -765,7 +766,7 @@
    // Random traffic against the model
  
    int     random_phase = 0;
-@@ -2423,12 +2830,15 @@
+@@ -2423,12 +2831,15 @@
  
    initial begin
      int seed = 1;
@@ -781,7 +782,7 @@
        default: watchdog_cycles = 20000;
      endcase
      fork
-@@ -2451,6 +2861,8 @@
+@@ -2451,6 +2862,8 @@
        "flush": test_flush();
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
