@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
     parser.add_argument("--changes", action="append", default=[], help="changes a stage recorded, in stage order")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--limit", type=int, help="most changed cells allowed, in place of a tenth of the start's")
     options = parser.parse_args()
 
     classes = def_reader.read_classes(options.lef)
@@ -65,13 +66,15 @@ def main():
             cause = "unexplained"
         by_cause[cause] += 1
         by_kind[cause, kind] += 1
-    for cause in ("ban swap", "setup repair", "hold repair", "electrical repair", "legalization move", "unexplained"):
+    listed = ["ban swap", "setup repair", "hold repair", "electrical repair", "legalization move"]
+    listed += sorted(cause for cause in by_cause if cause not in listed and cause != "unexplained")
+    for cause in listed + ["unexplained"]:
         kinds = ", ".join(f"{kind} {by_kind[cause, kind]}" for kind in ("added", "removed", "master", "moved") if by_kind[cause, kind])
         print(f"INFO eco_changed cause {cause}: {by_cause[cause]}{f' ({kinds})' if kinds else ''}")
     for name in unexplained[:20]:
         print(f"INFO eco_changed unexplained {name} {changed[name]}")
 
-    limit = int(LIMIT_SHARE * len(frozen_cells))
+    limit = int(LIMIT_SHARE * len(frozen_cells)) if options.limit is None else options.limit
     total = len(changed)
     share = 100.0 * total / len(frozen_cells)
     faults = []

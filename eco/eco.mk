@@ -120,7 +120,7 @@ eco_checks:
 # $(call eco_banned_check,DEF,LOG) and the two below write a check's log.
 eco_banned_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_banned.py --def $(1) --ban-list $(BAN_LIST) $(ECO_LEFS) > $(2) 2>&1
 eco_changed_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_changed.py --frozen $(FROZEN_DEF) --eco $(1) \
-	$(addprefix --changes ,$(ECO_CHANGES) $(3)) $(ECO_LEFS) > $(2) 2>&1
+	$(addprefix --changes ,$(ECO_CHANGES) $(3)) $(if $(ECO_CHANGED_LIMIT),--limit $(ECO_CHANGED_LIMIT)) $(ECO_LEFS) > $(2) 2>&1
 eco_fixed_check = mkdir -p $(ECO_CHECKS_DIR); $(PYTHON) eco/check_fixed.py --frozen $(FROZEN_DEF) --eco $(1) $(ECO_LEFS) > $(2) 2>&1
 
 ECO_CHECK_INPUTS := $(ECO_DEF) $(FROZEN_DEF) eco/def_reader.py
