@@ -170,18 +170,38 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
 # Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
-# the project's own checks; the frozen design first, then the kit-update ECO on its database.
-# Every part runs, and any part failing fails the target.
+# the project's own checks, for three configurations: the frozen design, the kit-update ECO on
+# its database, and the reset ECO on the kit update's. The three databases are built first.
+# Then the three runs of the sign-off command go side by side, SIGNOFF_JOBS jobs each, while
+# the own checks run in turn on CHECK_THREADS threads, so that together they fill the machine's
+# 15 cores. Every part runs, and any part failing fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
+CHECK_THREADS ?= 3
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := issue_queue issue_queue_eco issue_queue_reset_eco
 
-.PHONY: signoff_frozen signoff_eco eco_own_checks
+.PHONY: signoff_databases signoff_frozen signoff_eco eco_own_checks
 
-signoff:
-	status=0; $(MAKE) --no-print-directory signoff_frozen || status=1; \
-		$(MAKE) --no-print-directory signoff_eco || status=1; exit $$status
+signoff_databases: synth layout eco reset_eco
 
+signoff: signoff_databases
+	@status=0; mkdir -p build/signoff; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		( signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$config.console 2>&1; \
+		  echo $$? > build/signoff/$$config.status ) & \
+	done; \
+	$(MAKE) --no-print-directory own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory reset_eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "$$config: $$(tail -1 build/signoff/$$config.console)"; \
+		[ "$$(cat build/signoff/$$config.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# One configuration at a time
 signoff_frozen: synth layout
 	status=0; signoff run signoff/issue_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own_checks || status=1; exit $$status

@@ -14,13 +14,14 @@ step() {
     local name=$1
     shift
     echo "== $name"
+    local start=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
         passed=$((passed + 1))
-        echo "   passed"
+        echo "   passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAILED, last lines of $logs/$name.log:"
+        echo "   FAILED after $((SECONDS - start)) s, last lines of $logs/$name.log:"
         tail -25 "$logs/$name.log" | sed 's/^/   /'
     fi
 }
@@ -40,6 +41,11 @@ step signoff_early signoff run signoff/issue_queue.toml -j "$threads" --early bu
 # The project's own checks fail on bad inputs
 step floorplan_check_fails make check_floorplan_fails
 step vt_share_fails make vt_share_fails
+
+# The reset ECO's new bench runs on the patched copy, and on the released RTL, where each must fail
+step reset_bench make reset_bench TOOL_THREADS=4
+step reset_bench_1_0 make reset_bench_1_0 TOOL_THREADS=4
+step reset_request_race make reset_request_race reset_request_race_fails TOOL_THREADS=4
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
