@@ -120,10 +120,24 @@ them in either order. The block holds ``disp_ready`` and the AXI ready outputs
 low until the logic behind them has left reset, so a request offered early
 waits rather than being lost.
 
-A short ``rst_n`` pulse is stretched to eight core cycles for the register
-port. That is enough for the AXI side to see it only while ``s_axi_aclk`` is
-at most about 4.4 ns, so a top that slows the register clock below 227 MHz
-must hold ``rst_n`` low for at least three ``s_axi_aclk`` cycles.
+How long ``rst_n`` must be held depends on the database:
+
+==================================  =============================================
+database                            ``rst_n`` at the register port
+==================================  =============================================
+1.0 (frozen and kit-update)         A short pulse is stretched to eight core
+                                    cycles, which the AXI side sees only while
+                                    ``s_axi_aclk`` is at most about 4.4 ns. A top
+                                    that slows the register clock below 227 MHz
+                                    must hold ``rst_n`` low for at least three
+                                    ``s_axi_aclk`` cycles.
+1.1 (reset ECO)                     Any pulse is seen at any ``s_axi_aclk``
+                                    period from 2.222 ns up, because the core
+                                    holds its flag until the AXI side has
+                                    acknowledged it. The top may also stop
+                                    ``s_axi_aclk``; only register accesses
+                                    then wait.
+==================================  =============================================
 
 ``test_mode`` must be tied low in the product. It bypasses both reset
 synchronizers for the tester.

@@ -519,19 +519,13 @@ reset                           effect
                                 core domain has left reset. Every ``issK_valid`` and
                                 ``wake_valid`` bit is low from the first ``clk`` edge
                                 after ``rst_n`` falls until the core leaves reset. The
-                                AXI side sees the core reset through a core flag and a
-                                synchronizer on both edges, within one ``clk`` cycle
-                                and three ``s_axi_aclk`` cycles after ``rst_n`` falls.
-                                The flag stays set for 8 core cycles after the core
-                                leaves reset, so the AXI side sees even a short
-                                ``rst_n`` pulse, and it lets go of the core reset
-                                within three ``s_axi_aclk`` cycles after the flag
-                                falls. While it sees the core reset it raises
-                                no ready output, and answers with SLVERR a transfer
-                                that is waiting on the core. A transfer accepted just
-                                before the AXI side sees the core reset is either
-                                answered with SLVERR or done after the core leaves
-                                reset. It is never lost and never half done.
+                                AXI side sees the core reset through a core flag, as
+                                the next section sets out. While it sees the core reset
+                                it raises no ready output, and answers with SLVERR a
+                                transfer that is waiting on the core. A transfer
+                                accepted just before the AXI side sees the core reset
+                                is either answered with SLVERR or done after the core
+                                leaves reset. It is never lost and never half done.
 ``s_axi_aresetn`` alone         Returns the AXI side to idle: every ready and valid
                                 output falls at once, and a response not yet taken is
                                 dropped. A request already passed to the core is not
@@ -546,6 +540,69 @@ both                            Each domain behaves as above.
 
 After either reset ends, an access offered in the first cycle is accepted
 once the AXI side is idle and is served normally.
+
+Core reset at the register port
+-------------------------------
+
+The register file sets ``core_reset_flag`` at every ``clk`` edge at which
+the core domain is in reset, and the AXI side samples it through a two-flop
+synchronizer on ``s_axi_aclk`` whose output, ``core_in_reset``, is what the
+AXI side calls the core reset. Neither flop has a reset, so an AXI reset does
+not disturb this path. The two releases differ in when the flag falls.
+
+===================================  ==================================================
+database                             the flag falls
+===================================  ==================================================
+1.0 (frozen and kit-update)          8 ``clk`` cycles after the core leaves reset
+1.1 (reset ECO)                      once the AXI side has seen it, as below
+===================================  ==================================================
+
+In 1.0 the AXI side sees a short ``rst_n`` pulse only while ``s_axi_aclk``
+is at most about 4.4 ns, since the synchronizer must sample the flag on two
+edges within its 8.9 ns. A top that runs ``s_axi_aclk`` slower must hold
+``rst_n`` low for at least three ``s_axi_aclk`` cycles.
+
+In 1.1 ``core_in_reset`` comes back to the core domain through a two-flop
+synchronizer on ``clk`` that the core reset clears, and the flag is held until
+that copy is high. The register port therefore sees every core reset, of any
+length, at every ``s_axi_aclk`` period from 2.222 ns up. There is no upper
+bound. Dispatch, wakeup, select and issue never wait for the handshake, and if
+the top stops ``s_axi_aclk`` only register accesses wait. The cycle rules of
+1.1 are these, with a synchronizer taking one more edge when its first flop
+resolves late.
+
+======================================  =================================================
+event                                   when
+======================================  =================================================
+flag rises                              first or second ``clk`` edge after ``rst_n``
+                                        falls
+``core_in_reset`` rises                 second or third ``s_axi_aclk`` edge after the
+                                        flag rises
+core domain leaves reset                third or fourth ``clk`` edge after ``rst_n``
+                                        rises
+returned copy rises                     second or third ``clk`` edge after
+                                        ``core_in_reset`` rises, counted from the edge
+                                        at which the core leaves reset if that is later
+flag falls                              next ``clk`` edge after the returned copy rises
+``core_in_reset`` falls                 second or third ``s_axi_aclk`` edge after the
+                                        flag falls
+======================================  =================================================
+
+From the ``s_axi_aclk`` cycle after ``core_in_reset`` falls the AXI side is
+idle, once the master has taken any SLVERR response. An access offered then
+is accepted at the second ``s_axi_aclk`` edge and served normally. With
+``Tc`` and ``Ta`` the two clock periods, an access that is waiting is
+therefore accepted at most 6 ``Tc`` + 8 ``Ta`` after a one-cycle ``rst_n``
+pulse falls, and at most 7 ``Tc`` + 5 ``Ta`` after ``rst_n`` rises from a
+reset that the AXI side has already seen.
+
+The AXI side can still accept a transfer in the two or three
+``s_axi_aclk`` edges before it sees a core reset. The register file never
+serves such a transfer, because its last request level is held high while
+the flag is set, so only a request that rises after the flag has fallen
+counts. The AXI side answers it with SLVERR once it sees the core reset. After
+that it accepts no transfer until the flag has fallen, which is after the core
+has left reset.
 
 Test mode
 ---------

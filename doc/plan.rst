@@ -312,17 +312,25 @@ Both resets leave the handshake in a consistent state.
   high, and then dropped. A new transfer waits until the acknowledge has been seen low. A
   write in flight is done whole, with its own address and data, or not at all.
 - The AXI side sees the core reset through a flag in the core domain and a
-  synchronizer on both edges. The flag stays set through the core reset and
-  for eight core cycles after it (about four ``aclk`` periods), so a short
-  ``rst_n`` pulse is still seen. While the AXI side sees it, it raises no ready
-  output, clears its request, and answers a waiting transfer with SLVERR. A
-  transfer accepted just before the core reset is seen is answered with SLVERR
-  or done after the core leaves reset. Because the stretch is counted in core
-  cycles (8.9 ns), this holds for an ``aclk`` period of up to about 4.4 ns,
-  which lets the synchronizer sample the flag on two edges. With a slower
-  ``aclk`` a short ``rst_n`` pulse can be missed by the AXI side.
+  two-flop synchronizer on ``aclk``. While the AXI side sees it, it raises no
+  ready output, clears its request, and answers a waiting transfer with SLVERR.
+  A transfer accepted just before the core reset is seen is answered with
+  SLVERR or done after the core leaves reset.
+- In release 1.0 (the frozen and kit-update databases) the flag stays set for
+  eight core cycles after the core reset (about four ``aclk`` periods). Because
+  that stretch is counted in core cycles (8.9 ns), a short ``rst_n`` pulse is
+  seen only for an ``aclk`` period of up to about 4.4 ns, which lets the
+  synchronizer sample the flag on two edges.
+- In release 1.1 (the reset ECO database) the flag is held until the AXI
+  side's copy of it has come back through a two-flop synchronizer on ``clk``,
+  which the core reset clears. The AXI side then sees every core reset at every
+  ``aclk`` period from 2.222 ns up, and the core side never waits on ``aclk``
+  for anything but register accesses. The last request level is held high
+  while the flag is set, so a request raised before the AXI side saw the flag
+  is never served.
 
-The cycle rules are in *Issue queue interface*, section Resets.
+The cycle rules are in *Issue queue interface*, sections Resets and Core
+reset at the register port.
 
 Clocks, resets and modes
 ------------------------
