@@ -38,3 +38,25 @@ issue_queue_eco,setup_slack_ns,0.030094
 issue_queue_eco,synth_cells,41632
 issue_queue_eco,timed_endpoints,30636
 issue_queue_eco,wire_length_um,358013
+issue_queue_reset_eco,bench_core_pulse_flagged_accepts,18
+issue_queue_reset_eco,bench_core_pulse_pulses,39
+issue_queue_reset_eco,bench_cycles,2144
+issue_queue_reset_eco,bench_idle_end_ns,3523.93
+issue_queue_reset_eco,bench_idle_start_ns,1188.73
+issue_queue_reset_eco,bench_issues_per_thousand_cycles,4000
+issue_queue_reset_eco,bench_workload_end_ns,2346.32
+issue_queue_reset_eco,bench_workload_start_ns,122.32
+issue_queue_reset_eco,cell_area_um2,6987.35
+issue_queue_reset_eco,core_area_um2,17012.6
+issue_queue_reset_eco,die_area_um2,18175.3
+issue_queue_reset_eco,eco_changed_cells,19
+issue_queue_reset_eco,excepted_endpoints,4678
+issue_queue_reset_eco,exceptions,12
+issue_queue_reset_eco,hold_slack_ns,0.011432
+issue_queue_reset_eco,max_delays_ns,13.333
+issue_queue_reset_eco,period_ns,1.111
+issue_queue_reset_eco,power_mw,62.3938
+issue_queue_reset_eco,setup_slack_ns,0.031125
+issue_queue_reset_eco,synth_cells,41730
+issue_queue_reset_eco,timed_endpoints,30632
+issue_queue_reset_eco,wire_length_um,358005
