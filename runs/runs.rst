@@ -32,6 +32,10 @@ signoff-3      b666995  sign-off (s)    +46.4     0          +8.5        0      
 signoff-eco-1  80a78c3  sign-off (t)    +30.1     0          +11.4       0         0        7,892 design  `signoff-eco-1`_
 release-1      0c2fc1a  release (u)     +46.4     0          +8.5        0         0        7,837 design  `release-1`_
 release-1-eco  0c2fc1a  release (u)     +30.1     0          +11.4       0         0        7,892 design  `release-1`_
+reset-eco-1    f69ab9a  GDS (v)         +31.1     0          +11.4       0         0        7,891 design  `reset-eco-1`_
+release-1.1    8ed11b2  release (w)     +46.4     0          +8.5        0         0        7,837 design  `release-1.1`_
+release-1.1-k  8ed11b2  release (w)     +30.1     0          +11.4       0         0        7,892 design  `release-1.1`_
+release-1.1-r  8ed11b2  release (w)     +31.1     0          +11.4       0         0        7,891 design  `release-1.1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -120,6 +124,20 @@ and both records in ``runs/signoff.csv`` are met. Both layouts equal those of
 signoff-3 and signoff-eco-1. The row ``release-1`` is the frozen design,
 ``release-1-eco`` the ECO.
 
+(v) The reset ECO on the kit update's routed database, built by ``make
+reset_eco`` from the code of commit f69ab9a, with the sign-off command's checks
+of ``issue_queue_reset_eco`` run in parts (``--only``) and every own check on
+its database; all passed. Its area is the utilization check's sum of cells,
+taps and macros.
+
+(w) Release 1.1: ``make signoff SIGNOFF_ARGS=--release`` as one command on a
+clean checkout with an empty build folder. It rebuilt the frozen layout, the
+kit-update ECO and the reset ECO, ran the sign-off command under the release
+bars on the three side by side, and every own check on each. The row
+``release-1.1`` is the frozen design, ``release-1.1-k`` the kit-update ECO and
+``release-1.1-r`` the reset ECO. The first two layouts have the DEF of
+release-1.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -137,3 +155,5 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _signoff-3: signoff-3.rst
 .. _signoff-eco-1: signoff-eco-1.rst
 .. _release-1: release-1.rst
+.. _reset-eco-1: reset-eco-1.rst
+.. _release-1.1: release-1.1.rst
