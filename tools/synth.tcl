@@ -28,6 +28,20 @@ flow_source $kit/setRC.tcl
 # The fractional drives crowd the pin tracks, SDFH flops are swapped in after the floorplan, and
 # DFFHQx4 and DFFLQx4 have no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
+
+# A speed grade on the kit update leaves out its banned cells from the first netlist on.
+if {[info exists env(UPDATED_KIT)]} {
+  set handle [open $env(UPDATED_KIT)/ban_list.tsv r]
+  set banned {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([A-Za-z]\S*_ASAP7_75t_\w+)\t} $line -> cell]} {
+      lappend banned $cell
+    }
+  }
+  close $handle
+  set_dont_use $banned
+  puts "synthesis: [llength $banned] cells of the kit update's ban list left out"
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
 

@@ -22,7 +22,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/issue_queue.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/vt_share.txt
 
-$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) constraints/issue_queue.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) constraints/issue_queue.sdc tools/synth.tcl $(SYNTH_SETTINGS)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
