@@ -9,9 +9,32 @@ if {[info exists ::SIGNOFF_MODE]} {
   set constraint_mode func
 }
 
+# Speed grade
+# The 900 MHz grade is the default. The 1.0 GHz grade keeps the register port's clock and gives
+# each core-side port the same share of the shorter cycle.
+if {[info exists ::CLOCK_GRADE]} {
+  set clock_grade $::CLOCK_GRADE
+} elseif {[info exists ::env(CLOCK_GRADE)]} {
+  set clock_grade $::env(CLOCK_GRADE)
+} else {
+  set clock_grade 900mhz
+}
+
+switch -- $clock_grade {
+  900mhz {
+    set grade_period 1111
+  }
+  1ghz {
+    set grade_period 1000
+  }
+  default {
+    error "CLOCK_GRADE is $clock_grade, which is neither 900mhz nor 1ghz"
+  }
+}
+
 switch -- $constraint_mode {
   func {
-    set core_period 1111
+    set core_period $grade_period
     set axi_period 2222
   }
   shift {
@@ -58,13 +81,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-if {$constraint_mode eq "func"} {
+if {$constraint_mode eq "func" && $clock_grade eq "900mhz"} {
   set dispatch_budget 445
   set load_return_budget 610
   set east_budget 445
   set output_budget 500
   set axi_budget 1110
   set test_budget 445
+} elseif {$constraint_mode eq "func"} {
+  set dispatch_budget 400
+  set load_return_budget 550
+  set east_budget 400
+  set output_budget 450
+  set axi_budget 1110
+  set test_budget 400
 } else {
   set dispatch_budget 2000
   set load_return_budget 2000
