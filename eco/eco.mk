@@ -3,8 +3,8 @@
 export ECO_DIR := build/eco
 export ECO_KIT := $(ECO_DIR)/kit
 FROZEN_DIR := $(ECO_DIR)/frozen
-FROZEN_DB := $(LAYOUT_DIR)/6_final.odb
-FROZEN_DEF := $(LAYOUT_DIR)/6_final.def
+FROZEN_DB := build/layout/6_final.odb
+FROZEN_DEF := build/layout/6_final.def
 BAN_LIST := $(ECO_KIT)/ban_list.tsv
 BAN_RECIPES := $(ECO_KIT)/ban_recipes.tcl
 SCALED_RULES := $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/setRC.tcl

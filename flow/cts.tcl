@@ -7,7 +7,7 @@ read_corner_libs
 
 set SIGNOFF_MODE func
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -339,7 +339,7 @@ repair_design -slew_margin 20 -cap_margin 10
 hold_scan_enable
 
 # Timing repair at both corners
-repair_timing -setup -setup_margin 0
+repair_setup
 release_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_enable

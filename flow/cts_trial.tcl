@@ -6,7 +6,7 @@ read_slow_libs
 
 set SIGNOFF_MODE func
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -5,7 +5,7 @@ source [file dirname [info script]]/timing.tcl
 read_db $layout_dir/5_route.odb
 read_corner_libs
 
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -23,7 +23,7 @@ write_final
 
 # Extraction with the kit's rules
 # The constraints follow, since their port budgets take the mean clock arrival as they are read.
-set rules $platform_dir/rcx_patterns.rules
+set rules $extraction_rules
 set spef $layout_dir/6_final.spef
 extract_parasitics -ext_model_file $rules
 write_spef $spef
@@ -57,7 +57,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   release_scan_enable
-  repair_timing -setup -setup_margin 0
+  repair_setup
   repair_timing -hold -hold_margin $hold_margin
   hold_scan_enable
   detailed_placement

@@ -214,6 +214,12 @@ foreach queue {0 1 2 3} {
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 
+# A speed grade goes into the released block's slot, so it takes that layout's pins as they are.
+if {[info exists ::env(PIN_DEF)]} {
+  source [file dirname [info script]]/pins_from_def.tcl
+  copy_pins_from_def $::env(PIN_DEF)
+}
+
 swap_scan_flops
 
 write_db $layout_dir/1_floorplan.odb

@@ -41,3 +41,61 @@ set clock_layers M4-M7
 # Macro keep-outs
 set sram_halo 1.08
 set sram_channel 12.0
+
+# Kit as installed or as updated
+# A speed grade is laid out on the kit update: its banned cells join the list above, and
+# wires take its raised capacitance.
+set rc_script $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(UPDATED_KIT)]} {
+  set rc_script $::env(UPDATED_KIT)/setRC.tcl
+  set extraction_rules $::env(UPDATED_KIT)/rcx_patterns.rules
+  set handle [open $::env(UPDATED_KIT)/ban_list.tsv]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([A-Za-z]\S*_ASAP7_75t_\w+)\t} $line -> cell]} {
+      lappend dont_use_cells $cell
+    }
+  }
+  close $handle
+}
+
+# Threshold voltage for setup repair
+# In a grade that allows it, setup repair may move scan flops between RVT and LVT, and may take
+# SLVT cells where a first pass in LVT and RVT leaves ends that miss, so that SLVT stays on the
+# paths that need it. Every other step keeps to LVT and RVT, and flops are never resized
+# elsewhere. The leakage at the slow corner is printed after each repair, since it sets the
+# idle power ratio.
+set slvt_for_setup [expr {[info exists ::env(SLVT_FOR_SETUP)] && $::env(SLVT_FOR_SETUP)}]
+
+proc repair_setup {} {
+  if {!$::slvt_for_setup} {
+    repair_timing -setup -setup_margin 0
+    return
+  }
+  unset_dont_use [get_lib_cells {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_L}]
+  repair_timing -setup -setup_margin 0
+  if {[worst_slack -max] < 0} {
+    puts "repair_setup: [format %.1f [worst_slack -max]] ps left in LVT and RVT, SLVT allowed for a second pass"
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use [lsearch -all -inline -not -exact $::dont_use_cells *_ASAP7_75t_SL]
+    unset_dont_use [get_lib_cells {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_L}]
+    repair_timing -setup -setup_margin 0
+  }
+  set_dont_use $::dont_use_cells
+  puts "repair_setup: [format %.1f [worst_slack -max]] ps after repair, [slow_leakage_mw] mW of standard-cell leakage at the slow corner"
+}
+
+# Leakage of the standard cells at the slow corner, with the payload macros left out
+proc slow_leakage_mw {} {
+  if {[catch {with_output_to_variable text {report_power -corner slow}}]} {
+    with_output_to_variable text {report_power}
+  }
+  set watts 0.0
+  foreach group {Sequential Combinational Clock} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+" $text -> leakage]} {
+      error "repair_setup: no $group row in the power report"
+    }
+    set watts [expr {$watts + $leakage}]
+  }
+  format %.3f [expr {$watts * 1000.0}]
+}

@@ -9,7 +9,7 @@ read_slow_libs
 # Functional constraints
 set SIGNOFF_MODE func
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -29,7 +29,7 @@ detailed_placement
 # Placement is where we judge the RTL, so setup is repaired here rather than left to
 # the clock-tree stage.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_setup
 detailed_placement
 check_placement -verbose
 

@@ -5,7 +5,7 @@ source [file dirname [info script]]/timing.tcl
 read_db $layout_dir/4_cts.odb
 read_corner_libs
 
-source $platform_dir/setRC.tcl
+source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
@@ -39,7 +39,7 @@ global_route -start_incremental
 release_scan_enable
 repair_design -slew_margin 10 -cap_margin 5
 hold_scan_enable
-repair_timing -setup -setup_margin 0
+repair_setup
 release_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_enable
