@@ -28,19 +28,19 @@ final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 layout: gds
 
-$(LAYOUT_DIR)/1_floorplan.stamp: $(NETLIST) flow/floorplan.tcl $(KIT_SCRIPTS) FORCE
+$(LAYOUT_DIR)/1_floorplan.stamp: $(NETLIST) flow/floorplan.tcl $(KIT_SCRIPTS) $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.stamp
 	$(call run_layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
-$(LAYOUT_DIR)/2_pdn.stamp: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/kit.tcl FORCE
+$(LAYOUT_DIR)/2_pdn.stamp: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/kit.tcl $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.stamp
 	$(call run_layout,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
 
-$(LAYOUT_DIR)/3_place.stamp: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/sdc_check.tcl $(KIT_SCRIPTS) $(SDC) FORCE
+$(LAYOUT_DIR)/3_place.stamp: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/sdc_check.tcl $(KIT_SCRIPTS) $(SDC) $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.stamp
@@ -48,25 +48,25 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.stamp
 
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
 
-$(LAYOUT_DIR)/4_cts_trial.stamp: $(LAYOUT_DIR)/3_place.odb flow/cts_trial.tcl flow/kit.tcl $(SDC) FORCE
+$(LAYOUT_DIR)/4_cts_trial.stamp: $(LAYOUT_DIR)/3_place.odb flow/cts_trial.tcl flow/kit.tcl $(SDC) $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/4_cts_trial.odb: $(LAYOUT_DIR)/4_cts_trial.stamp
 	$(call run_layout,flow/cts_trial.tcl,$(LAYOUT_DIR)/4_cts_trial.log)
 
-$(LAYOUT_DIR)/4_cts.stamp: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl flow/kit.tcl $(SDC) FORCE
+$(LAYOUT_DIR)/4_cts.stamp: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl flow/kit.tcl $(SDC) $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.stamp
 	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
 
-$(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/timing.tcl flow/kit.tcl $(SDC) FORCE
+$(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/timing.tcl flow/kit.tcl $(SDC) $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.stamp
 	$(call run_layout,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
 
-$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/timing.tcl flow/kit.tcl $(SDC) FORCE
+$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/timing.tcl flow/kit.tcl $(SDC) $(LAYOUT_SETTINGS) FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp
@@ -170,20 +170,21 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
 # Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
-# the project's own checks, for three configurations: the frozen design, the kit-update ECO on
-# its database, and the reset ECO on the kit update's. The three databases are built first.
-# Then the three runs of the sign-off command go side by side, SIGNOFF_JOBS jobs each, while
-# the own checks run in turn on CHECK_THREADS threads, so that together they fill the machine's
-# 15 cores. Every part runs, and any part failing fails the target.
+# the project's own checks, for four configurations: the frozen design, the kit-update ECO on
+# its database, the reset ECO on the kit update's, and the 1.0 GHz grade. The four databases
+# are built first. Then the four runs of the sign-off command go side by side, SIGNOFF_JOBS
+# jobs each, while the own checks run in turn on CHECK_THREADS threads, so that together they
+# fill the machine's 15 cores. Every part runs, and any part failing fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 CHECK_THREADS ?= 3
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := issue_queue issue_queue_eco issue_queue_reset_eco
+SIGNOFF_CONFIGS := issue_queue issue_queue_eco issue_queue_reset_eco issue_queue_1ghz
 
 .PHONY: signoff_databases signoff_frozen signoff_eco eco_own_checks
 
 signoff_databases: synth layout eco reset_eco
+	$(MAKE) --no-print-directory grade_1ghz
 
 signoff: signoff_databases
 	@status=0; mkdir -p build/signoff; \
@@ -194,6 +195,7 @@ signoff: signoff_databases
 	$(MAKE) --no-print-directory own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) --no-print-directory reset_eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory grade_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
 	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "$$config: $$(tail -1 build/signoff/$$config.console)"; \
@@ -369,13 +371,13 @@ VCD_SCOPE := power_window_tb/bench/dut
 
 # $(call power_window,NETLIST,TEST,DIR) writes DIR/TEST.vcd.
 define power_window
-$(call simulate_netlist,issue_queue_tb,$(KIT_CELLS) $(1) $(BENCH_FILES),+test=$(2),$(3)/$(2)_run.log) \
+$(call simulate_netlist,issue_queue_tb,$(KIT_CELLS) $(1) $(BENCH_FILES),+test=$(2) $(POWER_PLUSARGS),$(3)/$(2)_run.log) \
 	|| { tail -20 $(3)/$(2)_run.log; exit 1; }
 grep -q "^BENCH PASS" $(3)/$(2)_run.log || { echo "FAIL idle_power the $(2) run failed"; tail -5 $(3)/$(2)_run.log; exit 1; }
 from=$$(sed -n "s/^FIGURE $(2)_start_ns //p" $(3)/$(2)_run.log); \
 	to=$$(sed -n "s/^FIGURE $(2)_end_ns //p" $(3)/$(2)_run.log); \
 	[ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL idle_power the $(2) run printed no window"; exit 1; }; \
-	$(call simulate_netlist,power_window_tb,$(KIT_CELLS) $(1) $(BENCH_FILES) tests/power_window_tb.sv,+test=$(2) +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$(3)/$(2).vcd.part,$(3)/$(2)_window.log) \
+	$(call simulate_netlist,power_window_tb,$(KIT_CELLS) $(1) $(BENCH_FILES) tests/power_window_tb.sv,+test=$(2) $(POWER_PLUSARGS) +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$(3)/$(2).vcd.part,$(3)/$(2)_window.log) \
 		|| { tail -20 $(3)/$(2)_window.log; exit 1; }; \
 	grep -q "^WINDOW dumped $$from to $$to ns" $(3)/$(2)_window.log && ! grep -q "^BENCH FAIL" $(3)/$(2)_window.log \
 		|| { echo "FAIL idle_power the dumping run of $(2) failed"; tail -5 $(3)/$(2)_window.log; exit 1; }
@@ -436,3 +438,6 @@ steer_rule_fails: rtl/iq_pkg.sv $(STEER_DIR)/steer_two_lanes.sv tests/steer_rule
 # Kit-update ECO on the frozen routed database
 include eco/eco.mk
 include eco/reset/reset_eco.mk
+
+# The 1.0 GHz speed grade
+include grade/grade.mk

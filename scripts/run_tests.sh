@@ -27,7 +27,18 @@ step() {
 }
 
 # Specification limits, design description and testbench on the RTL
-step signoff_function signoff run signoff/issue_queue.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# They read no built file, so they run beside the steps below and are counted at the end.
+(
+    start=$SECONDS
+    if signoff run signoff/issue_queue.toml -j "$threads" --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_function > "$logs/signoff_function.log" 2>&1; then
+        echo passed > "$logs/signoff_function.status"
+    else
+        echo failed > "$logs/signoff_function.status"
+    fi
+    echo $((SECONDS - start)) >> "$logs/signoff_function.status"
+) &
+function_job=$!
 
 # Synthesis and layout through placement, with the flow's own checks
 step flow make ci_flow TOOL_THREADS=4
@@ -46,6 +57,23 @@ step vt_share_fails make vt_share_fails
 step reset_bench make reset_bench TOOL_THREADS=4
 step reset_bench_1_0 make reset_bench_1_0 TOOL_THREADS=4
 step reset_request_race make reset_request_race reset_request_race_fails TOOL_THREADS=4
+
+# The 1.0 GHz grade through placement, on the released layouts whose pins it copies, then its
+# constraints and taps
+step grade_place make grade_place TOOL_THREADS=4
+step signoff_early_1ghz signoff run signoff/issue_queue_1ghz.toml -j "$threads" --early build/grade_1ghz/layout/3_place.def --out build/signoff/ci_early_1ghz
+
+echo "== signoff_function"
+wait "$function_job"
+if [ "$(head -1 "$logs/signoff_function.status" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+    echo "   passed in $(tail -1 "$logs/signoff_function.status") s"
+else
+    failed=$((failed + 1))
+    failures+=(signoff_function)
+    echo "   FAILED, last lines of $logs/signoff_function.log:"
+    tail -25 "$logs/signoff_function.log" | sed 's/^/   /'
+fi
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
