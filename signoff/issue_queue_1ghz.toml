@@ -44,6 +44,11 @@ start = "$reset_dir/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade replaces the 1.1 block in the same slot of the core's floorplan"
 
+# Power
+# The workload runs the core clock at the grade's period, so that its activity is that of 1.0 GHz.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # Modes
 
 [[mode]]
