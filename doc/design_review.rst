@@ -237,9 +237,11 @@ port, carry each fix.
        edge leaves ``core_in_reset`` low for two cycles, and a write is then
        accepted while ``rst_n`` is low.
      - medium
-     - The specification states the window of two or three ``aclk`` edges
-       before the AXI side sees a core reset, and that a transfer accepted in
-       it is answered with SLVERR and never served.
+     - *Issue queue interface* states the window of two or three ``aclk``
+       edges before the AXI side sees a core reset, and that a transfer
+       accepted in it is answered with SLVERR and never served. The window
+       departs from the requirement that no port takes a transfer while the
+       logic behind it is in reset, and the README lists it as open.
      - bench run ``core_pulse``, pairs whose second pulse meets the return of
        the first handshake
    * - 3
@@ -275,6 +277,88 @@ before the AXI side sees the reset; a write waiting with ready high when
 released in either order; an AXI reset alone during the handshake; a stopped
 ``s_axi_aclk``; test mode; and dispatch, wakeup, select and issue, which read
 neither the flag nor ``s_axi_aclk``.
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The plan of the 1.0 GHz grade (*Issue queue plan*, section Speed grade
+1.0 GHz) was reviewed before its first layout run, from the requirements, the
+grade's limits and that section, with the kit's slow Liberty for delays and
+leakage. The review recomputed the budgets, the leakage behind the idle ratio,
+hold with faster cells, power and drop, and the tree to the far corner. Six
+faults were found, and the plan and the flow now carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The idle ratio reaches 15% at 0.46 mW of leakage at SS, which leaves
+       0.27 mW of new leakage, not 0.3 mW, and the plan counted it in small
+       inverters. SLVT broadcast buffers (about 360 nW each as ``BUFx12``)
+       and about 2,800 select and grant cells would take about 0.2 mW before
+       any compare cell or any RVT to LVT change.
+     - high
+     - One budget of 0.27 mW for every Vt change, each cell at its own
+       leakage. SLVT comes only in a second setup repair pass, after one in
+       LVT and RVT, and the flow prints the leakage at SS after each repair.
+     - the ``repair_setup`` lines of each grade run in runs/, and the own
+       check ``idle_power`` at SS on the routed grade
+   * - 2
+     - The 70 ps that the plan gained from RVT to LVT counted the loop's RVT
+       launch flop, which the flow never resizes. Without it the first pass
+       gains about 45 ps and the loop still misses by about 50 ps.
+     - medium
+     - Setup repair in the grade may move scan flops between RVT and LVT.
+     - run place-1ghz-1, worst path's launch flop
+   * - 3
+     - 413 ends failed on the 1.1 layout at 1.0 ns, but the block has only
+       256 ready bits, so the claim that every miss is the loop was wrong.
+     - medium
+     - The plan groups the ends by register: 256 ready bits and 157 others
+       (resize controllers, payload write data, age flops, gate enables),
+       which miss by at most 82 ps.
+     - the grouped table in the plan, from a timing run of the 1.1 layout at
+       1.0 ns
+   * - 4
+     - The constraints fall back to 900 MHz when ``CLOCK_GRADE`` is unset, so
+       a run that misses the variable times ``clk`` at 1.111 ns and the loop
+       seems to pass.
+     - medium
+     - The grade's make targets set it for every step, and its sign-off
+       configuration sets it in both modes. The grade's limits hold ``clk``
+       to 1.000 ns at most, so a sign-off run that reads 1.111 ns fails its
+       constraint check.
+     - the sign-off runs of the grade, whose reports give ``clk`` at
+       1.000 ns
+   * - 5
+     - The budget table took 20 ps of setup where the scan flop needs 36 ps,
+       and left out the early derate on the capture clock (about 15 ps), so
+       the loop has about 873 ps, not 902.
+     - low
+     - The table uses 36 ps of setup and the capture clock's derate, and
+       notes the launch and capture difference.
+     - placed and routed timing of the grade, read path by path in runs/
+   * - 6
+     - With the core fixed, every 1% of extra cell area moves utilization by
+       about 0.4 points, and the grade adds SLVT, sizing and hold cells to a
+       layout at 46.38%.
+     - low
+     - The plan states the room left (about 100 um2 to 47%) and prefers Vt
+       changes, which keep the footprint.
+     - own check ``utilization`` on the routed grade
+
+The review worked these through and found them sound: the port shares at
+1.0 GHz, the crossing bound with the held address and data, the reset bound,
+the SLVT share (leakage limits it to about 9% of the cells, under 25%), hold at
+FF with repair after setup at each stage, power and drop at 1.0 GHz (about
+70 mW, 1.5% on VDD and 1.4% on VSS, estimates), the tree of 312 ps and 26 ps,
+and keeping the pins and the outline while placing anew.
 
 Sound and unchecked
 -------------------

@@ -162,16 +162,19 @@ Every output is driven straight from a register, except ``disp_ready`` and the
 AXI ready and valid outputs, which also pass one AND gate with the reset of
 their own domain. No input reaches an output in the same cycle.
 
-==================================  ====================================
-ports                               budget outside the block
-==================================  ====================================
-``disp_`` inputs                    arrive 445 ps after the clock
-``disp_ready``, ``wake_``           needed 500 ps before the clock
-``iss0_`` to ``iss3_``              needed 500 ps before the clock
-``ld_``                             arrive 610 ps after the clock
-``flush``, ``ctr_``                 arrive 445 ps after the clock
-``s_axi_`` inputs and outputs       1.11 ns, on ``s_axi_aclk``
-==================================  ====================================
+==================================  ================================  ================================
+ports                               budget outside the block          1.0 GHz grade
+==================================  ================================  ================================
+``disp_`` inputs                    arrive 445 ps after the clock     arrive 400 ps after the clock
+``disp_ready``, ``wake_``           needed 500 ps before the clock    needed 450 ps before the clock
+``iss0_`` to ``iss3_``              needed 500 ps before the clock    needed 450 ps before the clock
+``ld_``                             arrive 610 ps after the clock     arrive 550 ps after the clock
+``flush``, ``ctr_``                 arrive 445 ps after the clock     arrive 400 ps after the clock
+``s_axi_`` inputs and outputs       1.11 ns, on ``s_axi_aclk``        the same
+==================================  ================================  ================================
+
+The 1.0 GHz grade runs ``clk`` at 1.000 ns and keeps the same share of the
+cycle at each core-side port. Its function and cycle rules are those of 1.1.
 
 Normal operation
 ----------------
@@ -507,7 +510,14 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released
 through a two-flop synchronizer in its own domain, so the logic behind it leaves
 reset two or three cycles of its own clock after the pin rises. No port takes
-a transfer while the logic behind it is in reset.
+a transfer while the logic behind it is in reset, with one exception. The AXI
+side learns of a core reset only through a two-flop synchronizer on
+``s_axi_aclk``, so it can still accept a transfer after ``rst_n`` falls, up to
+the second or third ``s_axi_aclk`` edge after the core reset flag rises,
+although the core domain is already in reset. Such a transfer is answered with
+SLVERR and is never served, except in a 1.0 case with a slow ``s_axi_aclk``
+(see `Core reset at the register port`_). This window is a departure from the
+specification's rule and stays open.
 
 ==============================  =========================================================
 reset                           effect
@@ -523,9 +533,11 @@ reset                           effect
                                 the next section sets out. While it sees the core reset
                                 it raises no ready output, and answers with SLVERR a
                                 transfer that is waiting on the core. A transfer
-                                accepted just before the AXI side sees the core reset
-                                is either answered with SLVERR or done after the core
-                                leaves reset. It is never lost and never half done.
+                                accepted in the window before the AXI side sees the
+                                core reset is answered with SLVERR. It is not served,
+                                except in the 1.0 case of the next section, where a
+                                write can take effect after the core leaves reset. It
+                                is never lost and never half done.
 ``s_axi_aresetn`` alone         Returns the AXI side to idle: every ready and valid
                                 output falls at once, and a response not yet taken is
                                 dropped. A request already passed to the core is not
@@ -596,13 +608,28 @@ therefore accepted at most 6 ``Tc`` + 8 ``Ta`` after a one-cycle ``rst_n``
 pulse falls, and at most 7 ``Tc`` + 5 ``Ta`` after ``rst_n`` rises from a
 reset that the AXI side has already seen.
 
-The AXI side can still accept a transfer in the two or three
-``s_axi_aclk`` edges before it sees a core reset. The register file never
-serves such a transfer, because its last request level is held high while
-the flag is set, so only a request that rises after the flag has fallen
-counts. The AXI side answers it with SLVERR once it sees the core reset. After
-that it accepts no transfer until the flag has fallen, which is after the core
-has left reset.
+The AXI side can still accept a transfer after ``rst_n`` falls, up to and
+including the ``s_axi_aclk`` edge at which ``core_in_reset`` rises. It drops
+the request at the next edge and answers the transfer with SLVERR. After that
+it accepts no transfer until ``core_in_reset`` has fallen, which is after the
+core has left reset. The releases differ in whether the register file can
+still serve such a request.
+
+In 1.1 it never does. The last request level is held high while the flag is
+set, and the flag falls only after the AXI side has seen the core reset, so a
+request raised in the window reaches the register file no later than the
+``clk`` edge at which the flag falls and is taken as already seen. The bench
+run ``core_pulse`` accepts transfers in this window at each of its
+``s_axi_aclk`` periods and checks that every one is answered with SLVERR.
+
+In 1.0 the last request level is held high only in reset, so a request that
+reaches the register file after the flag has fallen is served, and a write
+then takes effect although the master got SLVERR. After a one-cycle ``rst_n``
+pulse the flag is high for 10 ``Tc``, and the request arrives at most
+3 ``Ta`` + 3 ``Tc`` after the flag rises. This needs ``Ta`` above about
+2.6 ns when both synchronizers resolve late and above about 4.4 ns when
+neither does. It cannot happen at 2.222 ns, nor when ``rst_n`` is held low for
+at least three ``s_axi_aclk`` cycles.
 
 Test mode
 ---------

@@ -691,3 +691,188 @@ wider M5 straps, two M7 straps of each rail and M8 and M9 at half the pitch
 (run route-7). With that grid the drop at SS is 1.37% on VDD (8.6 mV, at a
 payload memory of queue 2) and 1.25% on VSS (run signoff-3). The rest of the
 2% is what the top may spend, as the integration notes say.
+
+Speed grade 1.0 GHz
+-------------------
+
+The phone's top bin runs its big cores at 1.0 GHz, so release 1.2 adds a second
+implementation of the 1.1 RTL with ``clk`` at 1.000 ns. It goes into the same
+slot of the core's floorplan as 1.0 and 1.1: the die and core of 1.1, and every
+pin at the same place, on the same layer and in the same order. Placement, the
+clock tree and the routing are new. It is laid out on the kit update from the
+first synthesis, so no banned cell is ever used, and timing and extraction take
+the raised wire capacitance at every corner. The databases of 1.0 and 1.1
+rebuild unchanged beside it.
+
+The grade's specification keeps ``aclk`` at 2.222 ns, the uncertainties and
+the 5% derates, and gives each core-side port the share of the cycle that it
+takes at 900 MHz. The constraints take the grade from ``CLOCK_GRADE`` (``1ghz``),
+and the default stays the 900 MHz grade, so the released databases see the same
+constraints as before.
+
+Budgets at 1.0 GHz
+~~~~~~~~~~~~~~~~~~
+
+================================  ==========  ==========  =====================================
+item                              900 MHz     1.0 GHz     time inside at 1.0 GHz, after derate
+================================  ==========  ==========  =====================================
+``clk`` period                    1,111 ps    1,000 ps    (1,000 - 33 - 36 - 15) / 1.05 = 873 ps
+``disp_``, ``flush``, ``ctr_``    445 ps      400 ps      (1,000 - 400 - 33 - 36) / 1.05 = 506 ps
+``ld_`` inputs                    610 ps      550 ps      (1,000 - 550 - 33 - 36) / 1.05 = 363 ps
+``iss``, ``wake_``, ``disp_ready``  500 ps    450 ps      (1,000 - 450 - 33) / 1.05 = 492 ps
+``s_axi_`` inputs and outputs     1,110 ps    1,110 ps    unchanged, on ``aclk``
+core reset bound (``rst_n``)      1,111 ps    1,000 ps    one core period
+crossings between the clocks      1,111 ps    1,000 ps    one core period
+================================  ==========  ==========  =====================================
+
+Here 36 ps is the setup of an ``SDFHx1`` at SS as the 1.1 layout's worst path
+reads it, and 15 ps is what the early derate takes off the capture clock of a
+register to register path (5% of about 300 ps of insertion, less the
+pessimism that the two clocks share). A register to register path also pays
+for any difference between its launch and capture clocks, 35 ps on the worst
+path below. The single-cycle loop loses about 110 ps against the 900 MHz grade,
+and every core-side port about 10%.
+The port budgets count from the mean clock arrival at the registers, so the
+insertion delay itself does not count against them, only the spread of the
+tree. The load-return tags keep their register beside the pins: 363 ps is
+enough for the input buffer and a short wire (about 60 ps), and the broadcast
+from those flops in the next cycle has no select in front of it.
+
+The crossing bound of one core period also shrinks. The request's address and
+data are held for two ``clk`` edges before they are used, so the bound is a
+skew limit and not a function limit. On the 1.1 layout the longest crossing
+path (``u_axi.req_addr`` into ``u_registers.ack_rdata``) takes 947 ps, which
+leaves 34 ps against 1,000.
+
+The loop at 1.0 ns
+~~~~~~~~~~~~~~~~~~
+
+The 1.1 layout, timed at 1.000 ns on the kit update's extraction at SS, misses
+by 96 ps on 413 ends, with a total of -22.7 ns. By register they are:
+
+=================================================  ======  ==========
+failing ends                                       ends    worst (ps)
+=================================================  ======  ==========
+ready bits of the entries (all 256)                256     -96.0
+resize controllers (sums, timers, closing, dark)   77      -82.1
+payload write data                                 30      -39.5
+dispatch buffer ready bits                         12      -49.2
+bank and queue age flops                           17      -40.0
+entry and dispatch clock gate enables              15      -41.5
+issue read fields and allocation                   6       -52.7
+=================================================  ======  ==========
+
+So every ready bit misses, and the loop sets the worst slack, but about 40% of
+the failing ends lie outside it. Those miss by at most 82 ps, so they had 29 ps
+or more to spare at 1.111 ns, and their paths are shorter in cells than
+the loop, so the first repair pass in LVT and RVT is expected to close them. The
+loop's worst path runs from a ready flop of queue 2 to one of queue 1:
+
+==================================================  ========
+part of the worst path                              ps
+==================================================  ========
+launch clock, queue 2 bank 0 (late derate)          300
+clock to output, ``SDFHx1`` in RVT                  107
+select and grant (11 cells, 5 of them RVT)          438
+broadcast buffers and the bus OR (4 cells)          228
+compare and ready logic (7 cells, 3 of them RVT)    219
+arrival                                             1,292
+capture clock, queue 1 bank 0, with pessimism       265
+required, after uncertainty and setup               1,196
+slack                                               -96
+==================================================  ========
+
+About 350 ps of the path is in RVT cells. At SS the kit's LVT is about 20%
+faster than its RVT (a ``NAND2x1`` takes 24 ps against 29 ps at a middle load,
+and ``SDFHx1`` 69 ps against 91 ps from the clock), and SLVT is about 15%
+faster than LVT (20 ps). Taking the RVT cells of the path to LVT gains about
+70 ps, and the LVT ones to SLVT about 90 ps more. The grade therefore closes
+with threshold voltage and a new placement at 1.0 ns, without a change to the
+RTL's pipeline, as long as the Vt plan below holds.
+
+Threshold voltage at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cost of a faster cell is leakage. At SS and 100 C an ``INVx2`` leaks about
+1.4 nW in RVT, 9.7 nW in LVT and 61 nW in SLVT. Leakage counts in both windows
+of the idle ratio, so it raises the ratio. At 900 MHz the routed block drew
+12.6 mW at full load and 1.70 mW idle at SS, with about 0.19 mW of leakage. At
+1.0 GHz the dynamic parts grow by 11%, to 1.68 mW idle and 13.79 mW at full
+load, so with the 900 MHz leakage the ratio would be (1.68 + 0.19) /
+(13.79 + 0.19) = 13.4%, and it reaches the specification's 15% at 0.46 mW of
+leakage. That leaves 0.27 mW for every Vt change of the grade together, RVT to
+LVT included. The cells of the loop cost more than an inverter: a ``BUFx12``
+broadcast buffer adds about 360 nW in SLVT, a ``BUFx8`` about 240 nW and an
+``XNOR2xp5`` about 70 nW. SLVT on the 28 wakeup bits' broadcast buffers and the
+select and grant cells of the loop alone could take about 0.2 mW, so SLVT must
+stay where a path needs it. The plan is:
+
+=========================================  ===================  ====================================
+step                                       cells it may use     why
+=========================================  ===================  ====================================
+synthesis                                  LVT and RVT          as in 1.0, banned cells left out
+clock gates, port buffers                  as synthesized       placed on purpose, never resized
+clock tree (trunk, tree, memory clocks)    LVT                  as in 1.0
+setup repair, first pass of each stage     LVT and RVT, and     RVT to LVT is cheap in leakage, and
+                                           scan flops in both   an RVT flop takes 22 ps more from
+                                                                the clock
+setup repair, second pass of each stage    adds SLVT            only where the first pass left ends
+                                                                that miss
+hold repair and slew repair                LVT and RVT          hold cells need no speed, and flops
+                                                                stay as setup repair left them
+fill and decap                             any                  they carry no logic
+=========================================  ===================  ====================================
+
+Setup repair changes only cells on paths that miss, so SLVT stays inside the
+cones of the failing ends, which are mostly the loop's select, grant, broadcast
+and compare cells. Each setup repair at placement, after the tree, on the global
+routes and on the extracted routes first runs with SLVT barred, and only if
+ends still miss runs again with SLVT allowed. After each repair the flow prints
+the worst slack and the leakage at SS, which must stay under 0.46 mW. The share
+is printed after placement and judged by the own check after routing against
+the specification's 25%. The idle ratio is measured by the idle power check at
+SS on the routed layout, with the testbench's clock at 1.0 ns.
+
+A change of Vt keeps a cell's footprint, so it costs no area, but sizing and
+buffering do. The routed 1.1 layout is at 46.38% against the 45 to 47% that
+the own check accepts around the specification's 46%, so the grade has about
+100 um2 of cell area to spare, 1.5% of its cells, for more setup and hold
+repair than 1.1 needed. The grade's synthesis gives 6,486 um2 against 6,450
+for 1.1, and utilization is printed after each stage.
+
+Hold at FF with faster cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Faster cells shorten the early paths too, but hold repair works at the fast
+corner on the cells as they are after setup repair, so every hold miss that an
+SLVT cell makes is repaired with LVT or RVT buffers after it. Hold is repaired to
+12 ps, as in 1.0, at each stage.
+
+Clock tree, power and drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the structure of 1.0: a trunk from the southwest pin, an H-tree
+to one tap a queue column, the tree builder below the taps, and the memories'
+clocks hung on the register tree. Its delay does not depend on the period, and
+the 1.1 layout has 312 ps of insertion and 26 ps of skew at SS at the entry
+arrays, against 350 and 80. The farthest entry is still in the northeast, about
+270 um from the pin. The tree is built in LVT, so SLVT in the data paths leaves
+it as it is.
+
+Power grows with the clock. Each payload memory is taken as 1.45 mW (1.3 mW
+scaled to 1.0 GHz), and the sign-off command adds the energy of the memory
+clock pins from their view, which also grows by 11%. At SS the 1.1 block drew
+62.4 mW, 50 mW of it in the memories, and dropped 1.37% on VDD and 1.25% on
+VSS. At 1.0 GHz we expect about 69 mW and a drop of about 1.5% on VDD and 1.4%
+on VSS with the same grid, inside the specification's 2%, so the grid stays as
+in 1.0. Like the 900 MHz figures, these rest on the memories' typical-only view
+and are estimates.
+
+Floorplan
+~~~~~~~~~
+
+The outline and the rows are those of 1.0 and 1.1, and the floorplan copies
+every pin's layer, shape and place from the 1.1 layout. The memories keep
+their places, since the data flow that placed them (read data down to each
+queue's issue port, write data from the dispatch buffer in the north) does not
+change with the period.
