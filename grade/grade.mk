@@ -24,7 +24,8 @@ GRADE_LAYOUT := LAYOUT_DIR=$(GRADE_LAYOUT_DIR) NETLIST=$(GRADE_NETLIST) \
 
 .PHONY: grade_1ghz grade_synth grade_floorplan grade_place grade_cts grade_route grade_final grade_timing
 
-grade_synth: $(RESET_SRC)/patched.stamp $(BAN_LIST) $(GRADE_SETTINGS)
+# The grade's sign-off reads the 1.1 RTL and testbench through the reset ECO's design.json.
+grade_synth: $(RESET_SRC)/patched.stamp $(RESET_ECO_DIR)/design.json $(BAN_LIST) $(GRADE_SETTINGS)
 	$(GRADE_ENV) $(MAKE) --no-print-directory synth $(GRADE_SYNTH)
 
 # Stages, each on the one before it
