@@ -36,6 +36,9 @@ reset-eco-1    f69ab9a  GDS (v)         +31.1     0          +11.4       0      
 release-1.1    8ed11b2  release (w)     +46.4     0          +8.5        0         0        7,837 design  `release-1.1`_
 release-1.1-k  8ed11b2  release (w)     +30.1     0          +11.4       0         0        7,892 design  `release-1.1`_
 release-1.1-r  8ed11b2  release (w)     +31.1     0          +11.4       0         0        7,891 design  `release-1.1`_
+timing-1ghz-0  6ceb809  timing (x)      -96.0     -22.66     +39.3 (x)   not run   not run  7,891 design  `grade-1ghz-1`_
+grade-1ghz-1   814bc90  GDS (y)         +9.1      0          +9.2        0         0        7,962 design  `grade-1ghz-1`_
+signoff-1ghz-1 3866b34  sign-off (z)    +20.1     0          +9.2        0         0        7,962 design  `signoff-1ghz-1`_
 =============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -138,6 +141,16 @@ bars on the three side by side, and every own check on each. The row
 ``release-1.1-r`` the reset ECO. The first two layouts have the DEF of
 release-1.
 
+(x) The routed 1.1 layout timed at 1.000 ns on the kit update's extraction at
+SS, as the first step of the 1.0 GHz grade. Hold is the slow corner's.
+
+(y) The 1.0 GHz grade, ``make grade_1ghz``: the 1.1 RTL synthesized and laid
+out anew at 1.000 ns on the kit update, with the 1.1 layout's pins. Setup at
+SS and hold at FF from ``make grade_timing``, one corner a session.
+
+(z) The sign-off command on the grade's database, all checks, with
+``--record``.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -157,3 +170,5 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _release-1: release-1.rst
 .. _reset-eco-1: reset-eco-1.rst
 .. _release-1.1: release-1.1.rst
+.. _grade-1ghz-1: grade-1ghz-1.rst
+.. _signoff-1ghz-1: signoff-1ghz-1.rst

@@ -18,6 +18,27 @@ issue_queue,setup_slack_ns,0.04638
 issue_queue,synth_cells,41632
 issue_queue,timed_endpoints,30636
 issue_queue,wire_length_um,357370
+issue_queue_1ghz,bench_core_pulse_flagged_accepts,18
+issue_queue_1ghz,bench_core_pulse_pulses,39
+issue_queue_1ghz,bench_cycles,2144
+issue_queue_1ghz,bench_idle_end_ns,3523.93
+issue_queue_1ghz,bench_idle_start_ns,1188.73
+issue_queue_1ghz,bench_issues_per_thousand_cycles,4000
+issue_queue_1ghz,bench_workload_end_ns,2346.32
+issue_queue_1ghz,bench_workload_start_ns,122.32
+issue_queue_1ghz,cell_area_um2,7058.88
+issue_queue_1ghz,core_area_um2,17012.6
+issue_queue_1ghz,die_area_um2,18175.3
+issue_queue_1ghz,excepted_endpoints,4678
+issue_queue_1ghz,exceptions,12
+issue_queue_1ghz,hold_slack_ns,0.009239
+issue_queue_1ghz,max_delays_ns,13.222
+issue_queue_1ghz,period_ns,1
+issue_queue_1ghz,power_mw,69.6627
+issue_queue_1ghz,setup_slack_ns,0.020075
+issue_queue_1ghz,synth_cells,42089
+issue_queue_1ghz,timed_endpoints,30632
+issue_queue_1ghz,wire_length_um,357846
 issue_queue_eco,bench_cycles,2144
 issue_queue_eco,bench_idle_end_ns,3523.93
 issue_queue_eco,bench_idle_start_ns,1188.73
