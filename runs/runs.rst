@@ -6,40 +6,40 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty; before
 the clock tree they use ideal clocks. "Not run" means that the stage was not
 reached, so the figure does not exist yet.
 
-=============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
-run            commit   stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC      area (um2)    record
-=============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
-synth-1        (a)      synthesis       +4 (b)    0 (b)      not run     not run   not run  6,730 cells   `synth-1`_
-place-1        (a)      placement       -130.3    -14.28     not run     not run   not run  7,799 design  `place-1`_
-cts-trial-1    (a)      trial tree      -166.7    -25.64     not run     not run   not run  7,945 design  `place-1`_
-synth-2        14fb610  synthesis       +12 (b)   0 (b)      not run     not run   not run  6,500 cells   `synth-2`_
-place-2        789d83c  placement       +61.1     0          -8.5        not run   not run  7,508 design  `place-2`_
-cts-trial-2    789d83c  trial tree      0 (c)     0          not run     not run   not run  7,637 design  `place-2`_
-cts-1          (d)      clock tree (e)  +33.2     0          +12.0       not run   not run  7,810 design  `cts-1`_
-route-1        (d)      GDS             +25.4     0          +11.6       0         0 (f)    7,917 design  `route-1`_
-route-2        (g)      GDS             +55.2     0          +8.2        0         0 (f)    7,853 design  `route-1`_
-route-3        (h)      GDS             +35.7     0          +10.4       0         0 (i)    7,894 design  `route-1`_
-route-4        (j)      GDS             +49.7     0          +10.1       0         0 (f)    7,762 design  `route-1`_
-route-5        (k)      GDS             +33.8     0          +10.4       0         0 (f)    7,840 design  `signoff-1`_
-signoff-1      (l)      sign-off (m)    +33.8     0          +10.4       0         0        7,840 design  `signoff-1`_
-route-6        53b914c  GDS             +39.9     0          +10.9       1 (n)     0 (f)    7,847 design  `signoff-1`_
-route-7        5506bd9  GDS             +33.0     0          +9.4        0         0 (f)    7,837 design  `route-7`_
-signoff-2      (o)      sign-off        +46.4     0          +8.5        0         0        7,837 design  `signoff-2`_
-bench-4        994f153  bench (p)       not run   not run    not run     not run   not run  not run       `signoff-2`_
-eco-1          2a85740  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
-eco-2          3277475  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
-signoff-3      b666995  sign-off (s)    +46.4     0          +8.5        0         0        7,837 design  `signoff-3`_
-signoff-eco-1  80a78c3  sign-off (t)    +30.1     0          +11.4       0         0        7,892 design  `signoff-eco-1`_
-release-1      0c2fc1a  release (u)     +46.4     0          +8.5        0         0        7,837 design  `release-1`_
-release-1-eco  0c2fc1a  release (u)     +30.1     0          +11.4       0         0        7,892 design  `release-1`_
-reset-eco-1    f69ab9a  GDS (v)         +31.1     0          +11.4       0         0        7,891 design  `reset-eco-1`_
-release-1.1    8ed11b2  release (w)     +46.4     0          +8.5        0         0        7,837 design  `release-1.1`_
-release-1.1-k  8ed11b2  release (w)     +30.1     0          +11.4       0         0        7,892 design  `release-1.1`_
-release-1.1-r  8ed11b2  release (w)     +31.1     0          +11.4       0         0        7,891 design  `release-1.1`_
-timing-1ghz-0  6ceb809  timing (x)      -96.0     -22.66     +39.3 (x)   not run   not run  7,891 design  `grade-1ghz-1`_
-grade-1ghz-1   814bc90  GDS (y)         +9.1      0          +9.2        0         0        7,962 design  `grade-1ghz-1`_
-signoff-1ghz-1 3866b34  sign-off (z)    +20.1     0          +9.2        0         0        7,962 design  `signoff-1ghz-1`_
-=============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
+==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
+run             commit   stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC      area (um2)    record
+==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
+synth-1         (a)      synthesis       +4 (b)    0 (b)      not run     not run   not run  6,730 cells   `synth-1`_
+place-1         (a)      placement       -130.3    -14.28     not run     not run   not run  7,799 design  `place-1`_
+cts-trial-1     (a)      trial tree      -166.7    -25.64     not run     not run   not run  7,945 design  `place-1`_
+synth-2         14fb610  synthesis       +12 (b)   0 (b)      not run     not run   not run  6,500 cells   `synth-2`_
+place-2         789d83c  placement       +61.1     0          -8.5        not run   not run  7,508 design  `place-2`_
+cts-trial-2     789d83c  trial tree      0 (c)     0          not run     not run   not run  7,637 design  `place-2`_
+cts-1           (d)      clock tree (e)  +33.2     0          +12.0       not run   not run  7,810 design  `cts-1`_
+route-1         (d)      GDS             +25.4     0          +11.6       0         0 (f)    7,917 design  `route-1`_
+route-2         (g)      GDS             +55.2     0          +8.2        0         0 (f)    7,853 design  `route-1`_
+route-3         (h)      GDS             +35.7     0          +10.4       0         0 (i)    7,894 design  `route-1`_
+route-4         (j)      GDS             +49.7     0          +10.1       0         0 (f)    7,762 design  `route-1`_
+route-5         (k)      GDS             +33.8     0          +10.4       0         0 (f)    7,840 design  `signoff-1`_
+signoff-1       (l)      sign-off (m)    +33.8     0          +10.4       0         0        7,840 design  `signoff-1`_
+route-6         53b914c  GDS             +39.9     0          +10.9       1 (n)     0 (f)    7,847 design  `signoff-1`_
+route-7         5506bd9  GDS             +33.0     0          +9.4        0         0 (f)    7,837 design  `route-7`_
+signoff-2       (o)      sign-off        +46.4     0          +8.5        0         0        7,837 design  `signoff-2`_
+bench-4         994f153  bench (p)       not run   not run    not run     not run   not run  not run       `signoff-2`_
+eco-1           2a85740  timing (q)      +18.7     0          +7.5        0         0        7,837 design  `eco-1`_
+eco-2           3277475  GDS (r)         +30.1     0          +11.4       0         0        7,892 design  `eco-2`_
+signoff-3       b666995  sign-off (s)    +46.4     0          +8.5        0         0        7,837 design  `signoff-3`_
+signoff-eco-1   80a78c3  sign-off (t)    +30.1     0          +11.4       0         0        7,892 design  `signoff-eco-1`_
+release-1       0c2fc1a  release (u)     +46.4     0          +8.5        0         0        7,837 design  `release-1`_
+release-1-eco   0c2fc1a  release (u)     +30.1     0          +11.4       0         0        7,892 design  `release-1`_
+reset-eco-1     f69ab9a  GDS (v)         +31.1     0          +11.4       0         0        7,891 design  `reset-eco-1`_
+release-1.1     8ed11b2  release (w)     +46.4     0          +8.5        0         0        7,837 design  `release-1.1`_
+release-1.1-k   8ed11b2  release (w)     +30.1     0          +11.4       0         0        7,892 design  `release-1.1`_
+release-1.1-r   8ed11b2  release (w)     +31.1     0          +11.4       0         0        7,891 design  `release-1.1`_
+timing-1ghz-0   6ceb809  timing (x)      -96.0     -22.66     +39.3 (x)   not run   not run  7,891 design  `grade-1ghz-1`_
+grade-1ghz-1    814bc90  GDS (y)         +9.1      0          +9.2        0         0        7,962 design  `grade-1ghz-1`_
+signoff-1ghz-1  3866b34  sign-off (z)    +20.1     0          +9.2        0         0        7,962 design  `signoff-1ghz-1`_
+==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
 against two history stages and whose resize decision still took the ratio
