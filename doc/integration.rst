@@ -185,3 +185,47 @@ constraints derate by 10%, not on characterized corners. The memory's power is t
 so the block's power and the IR figures above are estimates where they include
 the memories. The block draws 62.1 mW at SS on the workload, 50.2 mW of it in
 the memories.
+
+1.0 GHz grade
+-------------
+
+Release 1.2 adds a second database of the 1.1 RTL, closed with ``clk`` at
+1.000 ns on the kit update. It has the same outline, the same pins on the same
+layers and in the same order, the same supply pins and the same macro places
+as 1.1, so its abstract drops into the slot that the 1.0 and 1.1 blocks take.
+``make views_1ghz`` writes its views into ``build/views_1ghz``, the same set as
+above, with the grade's constraints (``clk`` at 1.000 ns) in the hand-off SDC
+and its parasitics extracted on the kit update's wire capacitance. Function,
+resets and the register port's cycle rules are those of 1.1.
+
+What differs for the top:
+
+===========================================  ======================  ======================
+item                                         900 MHz                 1.0 GHz grade
+===========================================  ======================  ======================
+``clk`` period                               1.111 ns                1.000 ns
+``disp_*``, ``flush``, ``ctr_*`` inputs      445 ps                  400 ps
+``ld_valid``, ``ld_tag``                     610 ps                  550 ps
+``disp_ready``, ``wake_*``, ``iss*``         500 ps                  450 ps
+AXI inputs and outputs                       1,110 ps                1,110 ps
+insertion at the entry arrays, SS            312.4 ps                302.4 ps
+skew at the entry arrays, SS                 25.9 ps                 25.1 ps
+mean ``clk`` arrival, SS                     265.2 ps                265.8 ps
+mean ``clk`` arrival, TT                     198.0 ps                198.5 ps
+mean ``clk`` arrival, FF                     160.5 ps                160.8 ps
+skew at the port registers, SS               13.4 ps                 15.0 ps
+power at full load, SS (estimate)            62.4 mW                 69.7 mW
+static drop in the block, SS (estimate)      1.37% VDD, 1.25% VSS    1.51% VDD, 1.39% VSS
+drop left for the top's grid                 0.63% VDD, 0.75% VSS    0.49% VDD, 0.61% VSS
+===========================================  ======================  ======================
+
+In the 900 MHz column the mean arrivals are the frozen layout's (run
+signoff-2) and the other figures the 1.1 layout's (run release-1.1).
+The budgets are the same shares of the cycle as at 900 MHz, so a top that
+scales its own budgets with the clock meets the grade unchanged. The power and
+drop figures come from the sign-off run signoff-1ghz-1 of the grade at the workload's
+activity with the testbench clock at 1.0 ns, and rest on the memories'
+typical-only view and 1.45 mW a memory, so they are estimates. The grade
+uses no SLVT cell, and about 23% of its cells are LVT against 15% in 1.1, so
+its standby leakage at SS is about a third higher (0.26 mW against 0.19 mW in
+the idle window).

@@ -713,17 +713,17 @@ constraints as before.
 Budgets at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~
 
-================================  ==========  ==========  =====================================
-item                              900 MHz     1.0 GHz     time inside at 1.0 GHz, after derate
-================================  ==========  ==========  =====================================
-``clk`` period                    1,111 ps    1,000 ps    (1,000 - 33 - 36 - 15) / 1.05 = 873 ps
-``disp_``, ``flush``, ``ctr_``    445 ps      400 ps      (1,000 - 400 - 33 - 36) / 1.05 = 506 ps
-``ld_`` inputs                    610 ps      550 ps      (1,000 - 550 - 33 - 36) / 1.05 = 363 ps
-``iss``, ``wake_``, ``disp_ready``  500 ps    450 ps      (1,000 - 450 - 33) / 1.05 = 492 ps
-``s_axi_`` inputs and outputs     1,110 ps    1,110 ps    unchanged, on ``aclk``
-core reset bound (``rst_n``)      1,111 ps    1,000 ps    one core period
-crossings between the clocks      1,111 ps    1,000 ps    one core period
-================================  ==========  ==========  =====================================
+====================================  ==========  ==========  =====================================
+item                                  900 MHz     1.0 GHz     time inside at 1.0 GHz, after derate
+====================================  ==========  ==========  =====================================
+``clk`` period                        1,111 ps    1,000 ps    (1,000 - 33 - 36 - 15) / 1.05 = 873 ps
+``disp_``, ``flush``, ``ctr_``        445 ps      400 ps      (1,000 - 400 - 33 - 36) / 1.05 = 506 ps
+``ld_`` inputs                        610 ps      550 ps      (1,000 - 550 - 33 - 36) / 1.05 = 363 ps
+``iss``, ``wake_``, ``disp_ready``    500 ps      450 ps      (1,000 - 450 - 33) / 1.05 = 492 ps
+``s_axi_`` inputs and outputs         1,110 ps    1,110 ps    unchanged, on ``aclk``
+core reset bound (``rst_n``)          1,111 ps    1,000 ps    one core period
+crossings between the clocks          1,111 ps    1,000 ps    one core period
+====================================  ==========  ==========  =====================================
 
 Here 36 ps is the setup of an ``SDFHx1`` at SS as the 1.1 layout's worst path
 reads it, and 15 ps is what the early derate takes off the capture clock of a
@@ -876,3 +876,31 @@ every pin's layer, shape and place from the 1.1 layout. The memories keep
 their places, since the data flow that placed them (read data down to each
 queue's issue port, write data from the dispatch buffer in the north) does not
 change with the period.
+
+Measured at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The first layout run of the grade (run grade-1ghz-1) closed without the second,
+SLVT pass of setup repair. The first pass moved the loop's launch flops and
+about 8% of the cells from RVT to LVT and resized the rest of the failing
+cones, and every later stage kept timing:
+
+=====================================  ==========  ==========  ============  ===========
+figure                                 placement   tree        global route  extracted
+=====================================  ==========  ==========  ============  ===========
+worst setup slack at SS                +62.5 (a)   +4.1        +5.4          +8.4
+worst hold slack at FF                 not run     +12.0       +12.1         +9.2
+design area (um2)                      7,533       7,904       7,962         7,962
+=====================================  ==========  ==========  ============  ===========
+
+(a) Ideal clocks.
+
+The floorplan, the grid and the tree are those of 1.0. The clock tree gives
+302.4 ps of insertion and 25.1 ps of skew at SS at the entry arrays. The
+routed grade has 49,311 standard cells, 0% SLVT, 23.4% LVT and 76.6% RVT,
+and a utilization of 46.80%. The idle ratio at SS is 14.0% (2.006 of
+14.334 mW), with 0.26 mW of leakage in the idle window, inside the leakage
+budget above. The sign-off command passed the grade in full (run signoff-1ghz-1) with
+setup +20.1 ps at SS and hold +9.2 ps at FF, 69.7 mW at full load at SS
+(55.7 mW of it in the memories) and a static drop of 1.51% on VDD and 1.39% on
+VSS, close to the estimates above.
