@@ -39,6 +39,7 @@ release-1.1-r   8ed11b2  release (w)     +31.1     0          +11.4       0     
 timing-1ghz-0   6ceb809  timing (x)      -96.0     -22.66     +39.3 (x)   not run   not run  7,891 design  `grade-1ghz-1`_
 grade-1ghz-1    814bc90  GDS (y)         +9.1      0          +9.2        0         0        7,962 design  `grade-1ghz-1`_
 signoff-1ghz-1  3866b34  sign-off (z)    +20.1     0          +9.2        0         0        7,962 design  `signoff-1ghz-1`_
+release-1.2-1   ae949f1  stopped (aa)    not run   not run    not run     not run   not run  7,962 design  `release-1.2-1`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -151,6 +152,12 @@ SS and hold at FF from ``make grade_timing``, one corner a session.
 (z) The sign-off command on the grade's database, all checks, with
 ``--record``.
 
+(aa) The first release run of 1.2, ``make signoff SIGNOFF_ARGS=--release`` on a
+clean checkout with the four configurations side by side, stopped before its
+sign-off runs had ended. Its four databases (the first three with the DEF of
+release 1.1, the grade with that of grade-1ghz-1) and its own checks were
+complete; its figures are in its record.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -172,3 +179,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _release-1.1: release-1.1.rst
 .. _grade-1ghz-1: grade-1ghz-1.rst
 .. _signoff-1ghz-1: signoff-1ghz-1.rst
+.. _release-1.2-1: release-1.2-1.rst
