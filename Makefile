@@ -172,14 +172,19 @@ ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 # Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
 # the project's own checks, for four configurations: the frozen design, the kit-update ECO on
 # its database, the reset ECO on the kit update's, and the 1.0 GHz grade. The four databases
-# are built first. Then the four runs of the sign-off command go side by side, SIGNOFF_JOBS
-# jobs each, while the own checks run in turn on CHECK_THREADS threads, so that together they
-# fill the machine's 15 cores. Every part runs, and any part failing fails the target.
+# are built first. Then the four runs of the sign-off command go SIGNOFF_SLOTS at a time,
+# SIGNOFF_JOBS jobs each and the longest first, while the own checks run in turn on
+# CHECK_THREADS threads, so that together they fill the machine's 15 cores. Memory sets the
+# number of slots: a run holds about 5 GB itself, and its routing check starts a router of up
+# to 7.3 GB, so four side by side overran the 47 GB of this machine and lost a router to the
+# out-of-memory killer (run release-1.2-2); two leave room. Every part runs, and any part
+# failing fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-SIGNOFF_JOBS ?= 3
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 3
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := issue_queue issue_queue_eco issue_queue_reset_eco issue_queue_1ghz
+SIGNOFF_CONFIGS := issue_queue_1ghz issue_queue_reset_eco issue_queue_eco issue_queue
 
 .PHONY: signoff_databases signoff_frozen signoff_eco eco_own_checks
 
@@ -187,11 +192,10 @@ signoff_databases: synth layout eco reset_eco
 	$(MAKE) --no-print-directory grade_1ghz
 
 signoff: signoff_databases
-	@status=0; mkdir -p build/signoff; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		( signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$config.console 2>&1; \
-		  echo $$? > build/signoff/$$config.status ) & \
-	done; \
+	@status=0; mkdir -p build/signoff; rm -f build/signoff/*.status; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SLOTS) -I CONFIG sh -c \
+		'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/CONFIG.console 2>&1; \
+		 echo $$? > build/signoff/CONFIG.status' & \
 	$(MAKE) --no-print-directory own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) --no-print-directory reset_eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
