@@ -40,6 +40,7 @@ timing-1ghz-0   6ceb809  timing (x)      -96.0     -22.66     +39.3 (x)   not ru
 grade-1ghz-1    814bc90  GDS (y)         +9.1      0          +9.2        0         0        7,962 design  `grade-1ghz-1`_
 signoff-1ghz-1  3866b34  sign-off (z)    +20.1     0          +9.2        0         0        7,962 design  `signoff-1ghz-1`_
 release-1.2-1   ae949f1  stopped (aa)    not run   not run    not run     not run   not run  7,962 design  `release-1.2-1`_
+release-1.2-2   1aee2e3  stopped (ab)    not run   not run    not run     not run   not run  7,962 design  `release-1.2-2`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -158,6 +159,12 @@ sign-off runs had ended. Its four databases (the first three with the DEF of
 release 1.1, the grade with that of grade-1ghz-1) and its own checks were
 complete; its figures are in its record.
 
+(ab) The second release run of 1.2, the same command on a clean checkout, with
+the four sign-off runs side by side. The out-of-memory killer stopped the
+router of the grade's routing check, which ended in ERROR, and the run was
+stopped. Its databases and own checks equalled release-1.2-1's. Since commit
+d9046c1 the sign-off runs go two at a time.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -180,3 +187,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _grade-1ghz-1: grade-1ghz-1.rst
 .. _signoff-1ghz-1: signoff-1ghz-1.rst
 .. _release-1.2-1: release-1.2-1.rst
+.. _release-1.2-2: release-1.2-2.rst
