@@ -41,6 +41,10 @@ grade-1ghz-1    814bc90  GDS (y)         +9.1      0          +9.2        0     
 signoff-1ghz-1  3866b34  sign-off (z)    +20.1     0          +9.2        0         0        7,962 design  `signoff-1ghz-1`_
 release-1.2-1   ae949f1  stopped (aa)    not run   not run    not run     not run   not run  7,962 design  `release-1.2-1`_
 release-1.2-2   1aee2e3  stopped (ab)    not run   not run    not run     not run   not run  7,962 design  `release-1.2-2`_
+release-1.2     d9046c1  release (ac)    +46.4     0          +8.5        0         0        7,837 design  `release-1.2`_
+release-1.2-k   d9046c1  release (ac)    +30.1     0          +11.4       0         0        7,892 design  `release-1.2`_
+release-1.2-r   d9046c1  release (ac)    +31.1     0          +11.4       0         0        7,891 design  `release-1.2`_
+release-1.2-g   d9046c1  release (ac)    +20.1     0          +9.2        0         0        7,962 design  `release-1.2`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -165,6 +169,16 @@ router of the grade's routing check, which ended in ERROR, and the run was
 stopped. Its databases and own checks equalled release-1.2-1's. Since commit
 d9046c1 the sign-off runs go two at a time.
 
+(ac) Release 1.2: ``make signoff SIGNOFF_ARGS=--release`` as one command on a
+clean checkout with an empty build folder. It rebuilt the three databases of
+1.0 and 1.1 and the 1.0 GHz grade, ran the sign-off command under the release
+bars on the four, two at a time, and every own check on each. SIGNOFF PASS for
+all four configurations, all own checks pass, and every record in
+``runs/signoff.csv`` is met. The rows ``release-1.2``, ``release-1.2-k``,
+``release-1.2-r`` and ``release-1.2-g`` are the frozen design, the kit-update
+ECO, the reset ECO and the grade; all four layouts have the DEF of earlier
+runs (release-1.1 and grade-1ghz-1). The grade's setup is at 1.000 ns.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -188,3 +202,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _signoff-1ghz-1: signoff-1ghz-1.rst
 .. _release-1.2-1: release-1.2-1.rst
 .. _release-1.2-2: release-1.2-2.rst
+.. _release-1.2: release-1.2.rst
