@@ -174,7 +174,8 @@ ports                               budget outside the block          1.0 GHz gr
 ==================================  ================================  ================================
 
 The 1.0 GHz grade runs ``clk`` at 1.000 ns and keeps the same share of the
-cycle at each core-side port. Its function and cycle rules are those of 1.1.
+cycle at each core-side port. Its function and cycle rules are those of 1.1,
+and those of its port-reset ECO in 1.3 are those of 1.3.
 
 Normal operation
 ----------------
@@ -461,18 +462,56 @@ offset  name          meaning
 Register access
 ~~~~~~~~~~~~~~~
 
-The register file sits in the core clock domain. The AXI side passes one
-access at a time to it and answers when the access is done, so a transfer
-takes several ``s_axi_aclk`` cycles. The AXI side may wait for both
-``s_axi_awvalid`` and ``s_axi_wvalid`` before it raises ``s_axi_awready`` and
-``s_axi_wready`` together, and it raises its ready outputs one cycle after it
-sees the valid inputs. A master must hold ``valid`` until ``ready`` as AXI
-requires.
+The register file sits in the core clock domain, and the AXI side passes one
+access at a time to it. From release 1.3 on the AXI side serves an access
+before it completes the handshake. It takes an access from the valid inputs
+and the address, data and strobes that the master holds stable, passes it to
+the register file, and raises its ready outputs only once the register file
+has served it. A master must hold ``valid`` until ``ready`` as AXI requires,
+and simply waits while the access is served. The cycle rules follow, counted
+in edges of ``s_axi_aclk`` (``Ta`` a period) and of ``clk`` (``Tc``). A
+two-flop synchronizer takes one more edge when its first flop resolves late,
+which is why most rules give two edges.
 
-A write takes effect in the core domain before its write response is sent,
-and a read returns the value in the core domain at one cycle between the
-read's address handshake and its data. A read of a counter returns a value
-that the counter held in some cycle of that interval.
+========================================  ==================================================
+event                                     when
+========================================  ==================================================
+access taken                              first ``s_axi_aclk`` edge at which the AXI side is
+                                          idle, out of its own reset, does not see the
+                                          core in reset, and sees ``s_axi_awvalid`` and
+                                          ``s_axi_wvalid`` both high (a write) or
+                                          ``s_axi_arvalid`` high and neither write valid
+                                          (a read)
+access served in the core domain          third or fourth ``clk`` edge after it is taken, or
+                                          the ``clk`` edge after the core reset flag falls
+                                          if that is later
+register file's acknowledge seen          second or third ``s_axi_aclk`` edge after the
+                                          serve
+``s_axi_awready`` and ``s_axi_wready``,   high from the next ``s_axi_aclk`` edge until the
+or ``s_axi_arready``                      handshake, which is the edge after that
+``s_axi_bvalid`` or ``s_axi_rvalid``      high from the handshake edge until
+                                          ``s_axi_bready`` or ``s_axi_rready``
+acknowledge falls                         third or fourth ``clk`` edge after the edge that
+                                          raises ``ready``
+next access taken                         third or fourth ``s_axi_aclk`` edge after the
+                                          acknowledge falls, once the response has been
+                                          taken
+========================================  ==================================================
+
+With the core out of reset the handshake of an access therefore comes at
+most 4 ``Tc`` + 5 ``Ta`` after it is taken. The response is always OKAY. A write takes effect
+at the ``clk`` edge at which it is served, before its handshake, and a read
+returns the value in the core domain at that edge. A read of a counter
+returns the value that the counter held at the serve edge, which falls after
+the ``s_axi_aclk`` edge that takes the read and before its address
+handshake. If a core reset comes between the take and the serve, the value is
+one after the reset, counted from zero.
+
+Releases 1.0 and 1.1 and the 1.0 GHz grade of 1.2 order the two the other way.
+They raise ``ready`` one cycle after they see the valid inputs, complete the
+handshake and then pass the access to the register file. There a read of a
+counter returns a value that the counter held in some cycle between the
+address handshake and the data.
 
 Where requests meet
 -------------------
@@ -499,6 +538,8 @@ an upsize while a bank is closing                      the close is abandoned; n
 a close that ends (bank empty) in the same cycle       the bank goes dark; no abandon is counted
 that it reaches 4,096 cycles
 an AXI write and an AXI read offered in one cycle      the write is done first, then the read
+an AXI access and a core reset                         from 1.3 the access waits and is served once;
+                                                       see `Core reset at the register port`_
 a write to ``CTRL.counter_clear`` and a counter        the counter is cleared; the increment in that cycle
 increment in the same core cycle                       is lost
 a register write and a resize decision in one cycle    the decision uses the old value
@@ -510,14 +551,11 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released
 through a two-flop synchronizer in its own domain, so the logic behind it leaves
 reset two or three cycles of its own clock after the pin rises. No port takes
-a transfer while the logic behind it is in reset, with one exception. The AXI
-side learns of a core reset only through a two-flop synchronizer on
-``s_axi_aclk``, so it can still accept a transfer after ``rst_n`` falls, up to
-the second or third ``s_axi_aclk`` edge after the core reset flag rises,
-although the core domain is already in reset. Such a transfer is answered with
-SLVERR and is never served, except in a 1.0 case with a slow ``s_axi_aclk``
-(see `Core reset at the register port`_). This window is a departure from the
-specification's rule and stays open.
+a transfer while the logic behind it is in reset. For the register port this
+holds from release 1.3 on, because the AXI side completes no handshake before
+the register file has served the access out of reset (`Register access`_).
+Releases 1.0 and 1.1 and the 1.0 GHz grade of 1.2 leave a window after
+``rst_n`` falls, set out in `Earlier releases`_.
 
 ==============================  =========================================================
 reset                           effect
@@ -529,59 +567,89 @@ reset                           effect
                                 core domain has left reset. Every ``issK_valid`` and
                                 ``wake_valid`` bit is low from the first ``clk`` edge
                                 after ``rst_n`` falls until the core leaves reset. The
-                                AXI side sees the core reset through a core flag, as
-                                the next section sets out. While it sees the core reset
-                                it raises no ready output, and answers with SLVERR a
-                                transfer that is waiting on the core. A transfer
-                                accepted in the window before the AXI side sees the
-                                core reset is answered with SLVERR. It is not served,
-                                except in the 1.0 case of the next section, where a
-                                write can take effect after the core leaves reset. It
-                                is never lost and never half done.
+                                AXI side keeps running. An access that it has taken
+                                and the register file has not yet served waits, with
+                                ``ready`` low, and is served once after the core
+                                leaves reset. An access offered while the AXI side
+                                sees the core in reset is not taken until it sees the
+                                core out of reset, and waits with ``ready`` low too.
+                                No transfer is answered SLVERR. The next section
+                                gives the cycles.
 ``s_axi_aresetn`` alone         Returns the AXI side to idle: every ready and valid
                                 output falls at once, and a response not yet taken is
-                                dropped. A request already passed to the core is not
-                                withdrawn while the core may be serving it: the AXI side
-                                waits for the core's acknowledge, then drops the
-                                request, and takes a new transfer only once the core has
-                                dropped its acknowledge. A write in flight is therefore
-                                done whole, with its own address and data, or not at
-                                all. The queues and registers keep running.
-both                            Each domain behaves as above.
+                                dropped. An access already passed to the core is not
+                                withdrawn, because the core may be serving it. The
+                                core serves it once, whole, with its own address and
+                                data, and a write then takes effect although its
+                                handshake never happened. The AXI side takes a new
+                                transfer only once the core has dropped its
+                                acknowledge. The queues and registers keep running.
+                                If the AXI side sees a core reset before the access
+                                is served, it withdraws the access instead, as for
+                                both resets below.
+both                            Each domain behaves as above. An access whose
+                                transfer an AXI reset has dropped, and which the core
+                                has not yet served, is withdrawn at the first
+                                ``s_axi_aclk`` edge at which the AXI side sees the
+                                core in reset, and is never served. Which case holds
+                                depends on the order in which the AXI side sees the
+                                two resets, not on the order of the pins. Either
+                                reset may be released first.
 ==============================  =========================================================
 
-After either reset ends, an access offered in the first cycle is accepted
-once the AXI side is idle and is served normally.
+After the AXI reset ends, an access offered in the first cycle is taken once
+the AXI side is idle and is served normally. After the core reset ends, an
+access offered in the first cycle waits until the AXI side sees the core out
+of reset, and is then taken and served within the bound of the next section.
+At power-up both resets must be asserted, and ``rst_n`` must be held until
+both clocks have run for 4 ``s_axi_aclk`` cycles, so that the AXI side sees
+the core in reset and withdraws the request that its flops power up with.
 
 Core reset at the register port
 -------------------------------
 
 The register file sets ``core_reset_flag`` at every ``clk`` edge at which
-the core domain is in reset, and the AXI side samples it through a two-flop
-synchronizer on ``s_axi_aclk`` whose output, ``core_in_reset``, is what the
-AXI side calls the core reset. Neither flop has a reset, so an AXI reset does
-not disturb this path. The two releases differ in when the flag falls.
+the core domain is in reset, and serves nothing while the flag is set. The
+AXI side samples the flag through a two-flop synchronizer on ``s_axi_aclk``
+whose output is ``core_in_reset``. Neither flop has a reset, so an AXI reset
+does not disturb this path. From 1.1 on an answer of the AXI side comes back
+to the core domain through a two-flop synchronizer on ``clk`` that the core
+reset clears, and the flag is held until that copy is high. In 1.1 the answer
+is ``core_in_reset`` itself. From 1.3 on it is ``reset_grant``, a flop that
+rises at the ``s_axi_aclk`` edge after the AXI side sees the core in reset,
+once the AXI side is out of its own reset and holds no request that it may
+still withdraw. The core therefore never serves a request after the AXI side
+has withdrawn it. Every path of the core reset into ``s_axi_aclk`` logic passes
+the flag's synchronizer.
 
-===================================  ==================================================
-database                             the flag falls
-===================================  ==================================================
-1.0 (frozen and kit-update)          8 ``clk`` cycles after the core leaves reset
-1.1 (reset ECO)                      once the AXI side has seen it, as below
-===================================  ==================================================
+The register file's acknowledge has no reset from 1.3 on. It rises at the
+``clk`` edge at which an access is served and falls only after the AXI side
+has dropped its request, and the register file serves a request only while
+the acknowledge is low. A core reset therefore neither loses the acknowledge
+of a served access nor makes the register file serve it again.
 
-In 1.0 the AXI side sees a short ``rst_n`` pulse only while ``s_axi_aclk``
-is at most about 4.4 ns, since the synchronizer must sample the flag on two
-edges within its 8.9 ns. A top that runs ``s_axi_aclk`` slower must hold
-``rst_n`` low for at least three ``s_axi_aclk`` cycles.
+================================  ===========================================================
+core reset falls                  outcome (1.3)
+================================  ===========================================================
+before the access reaches the     The access waits while the flag is set and is served at
+register file                     the ``clk`` edge after the flag falls. A write applies to
+                                  the registers after reset, and a read returns a value
+                                  after reset. The response is OKAY.
+at the ``clk`` edge that serves   The access is either served at that edge, as in the next
+it                                row, or served after the reset, as in the row above. It is
+                                  served exactly once either way.
+after it was served, before the   The acknowledge stays high through the reset and the
+handshake                         handshake completes as usual with OKAY. A read returns the
+                                  value read before the reset. A write took effect, and the
+                                  reset then returned its register to the reset value, as it
+                                  does for any earlier write. The access is not served again.
+while the response waits for      Not affected. The response stays until the master takes
+``s_axi_bready`` or               it.
+``s_axi_rready``
+================================  ===========================================================
 
-In 1.1 ``core_in_reset`` comes back to the core domain through a two-flop
-synchronizer on ``clk`` that the core reset clears, and the flag is held until
-that copy is high. The register port therefore sees every core reset, of any
-length, at every ``s_axi_aclk`` period from 2.222 ns up. There is no upper
-bound. Dispatch, wakeup, select and issue never wait for the handshake, and if
-the top stops ``s_axi_aclk`` only register accesses wait. The cycle rules of
-1.1 are these, with a synchronizer taking one more edge when its first flop
-resolves late.
+The flag rules are these, with a synchronizer taking one more edge when its
+first flop resolves late.
 
 ======================================  =================================================
 event                                   when
@@ -592,44 +660,91 @@ flag rises                              first or second ``clk`` edge after ``rst
                                         flag rises
 core domain leaves reset                third or fourth ``clk`` edge after ``rst_n``
                                         rises
-returned copy rises                     second or third ``clk`` edge after
-                                        ``core_in_reset`` rises, counted from the edge
-                                        at which the core leaves reset if that is later
+``reset_grant`` rises (1.3)             next ``s_axi_aclk`` edge after ``core_in_reset``
+                                        rises, or after the AXI reset ends if that is
+                                        later
+returned copy rises                     second or third ``clk`` edge after the answer
+                                        rises, or the second ``clk`` edge after the core
+                                        leaves reset if that is later
 flag falls                              next ``clk`` edge after the returned copy rises
+waiting access served                   next ``clk`` edge after the flag falls
 ``core_in_reset`` falls                 second or third ``s_axi_aclk`` edge after the
                                         flag falls
 ======================================  =================================================
 
-From the ``s_axi_aclk`` cycle after ``core_in_reset`` falls the AXI side is
-idle, once the master has taken any SLVERR response. An access offered then
-is accepted at the second ``s_axi_aclk`` edge and served normally. With
-``Tc`` and ``Ta`` the two clock periods, an access that is waiting is
-therefore accepted at most 6 ``Tc`` + 8 ``Ta`` after a one-cycle ``rst_n``
-pulse falls, and at most 7 ``Tc`` + 5 ``Ta`` after ``rst_n`` rises from a
-reset that the AXI side has already seen.
+While the core is held in reset, register accesses wait with ``ready`` low,
+for as long as the reset lasts. Dispatch, wakeup, select and issue never wait
+for the register port. With ``Tc`` and ``Ta`` the two clock periods and no AXI
+reset in the way, the handshake of a waiting access comes within these bounds.
 
-The AXI side can still accept a transfer after ``rst_n`` falls, up to and
-including the ``s_axi_aclk`` edge at which ``core_in_reset`` rises. It drops
-the request at the next edge and answers the transfer with SLVERR. After that
-it accepts no transfer until ``core_in_reset`` has fallen, which is after the
-core has left reset. The releases differ in whether the register file can
-still serve such a request.
+======================================  ======================  ======================
+access                                  after ``rst_n`` rises   after a one-cycle
+                                                                ``rst_n`` pulse falls
+======================================  ======================  ======================
+taken before the AXI side saw the       8 ``Tc`` + 5 ``Ta``     7 ``Tc`` + 9 ``Ta``
+core reset
+offered while the AXI side sees the     11 ``Tc`` + 9 ``Ta``    10 ``Tc`` + 13 ``Ta``
+core in reset
+======================================  ======================  ======================
 
-In 1.1 it never does. The last request level is held high while the flag is
-set, and the flag falls only after the AXI side has seen the core reset, so a
-request raised in the window reaches the register file no later than the
-``clk`` edge at which the flag falls and is taken as already seen. The bench
-run ``core_pulse`` accepts transfers in this window at each of its
-``s_axi_aclk`` periods and checks that every one is answered with SLVERR.
+At 1.111 ns and 2.222 ns these are 20.0 ns and 32.2 ns after ``rst_n`` rises,
+and 27.8 ns and 40.0 ns after a one-cycle pulse falls.
 
-In 1.0 the last request level is held high only in reset, so a request that
-reaches the register file after the flag has fallen is served, and a write
-then takes effect although the master got SLVERR. After a one-cycle ``rst_n``
-pulse the flag is high for 10 ``Tc``, and the request arrives at most
-3 ``Ta`` + 3 ``Tc`` after the flag rises. This needs ``Ta`` above about
-2.6 ns when both synchronizers resolve late and above about 4.4 ns when
-neither does. It cannot happen at 2.222 ns, nor when ``rst_n`` is held low for
-at least three ``s_axi_aclk`` cycles.
+Three edges remain, and all three are listed as open.
+
+* The acknowledge and the read data register sample the asynchronous core
+  reset through different paths. If ``rst_n`` falls within the window of the
+  ``clk`` edge at which a read is served, which is the skew between those paths
+  plus the setup and hold time of their flops, the two can resolve
+  differently, and that read can return the value of the previous read with an
+  OKAY response. This can happen once per core reset.
+* An AXI reset that begins after the AXI side has granted the core's release
+  and before it sees the core out of reset, while an access waits, withdraws
+  that access although the core may still serve it. A write then takes effect
+  whole or not at all, and the acknowledge of the withdrawn access can arrive
+  after the AXI side has taken the next access, which is then answered without
+  being served. The window is at most 2 ``Tc`` + 3 ``Ta`` (8.9 ns) once per core
+  reset.
+* An AXI reset that falls within the setup and hold window of the
+  ``s_axi_aclk`` edge that takes a write can let the request rise while some
+  holding register bits keep the previous access's values, and the core then
+  serves a write of mixed address and data, with no response. Releases 1.0 and
+  1.1 have the same window at their handshake edge.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+In 1.0, 1.1 and the 1.0 GHz grade the AXI side raises ``ready`` one cycle
+after it sees the valid inputs and passes the access to the register file
+after the handshake. While it sees the core reset it raises no ready output,
+drops a waiting request and answers it with SLVERR. It can still accept a
+transfer after ``rst_n`` falls, up to and including the ``s_axi_aclk`` edge at
+which ``core_in_reset`` rises, and answers that transfer with SLVERR. This
+window is a departure from the rule above. The flag falls 8 ``clk`` cycles
+after the core leaves reset in 1.0, and as in the table above in 1.1 and the
+grade.
+
+In 1.1 and the grade such a transfer is never served. The last request level
+is held high while the flag is set, and the flag falls only after the AXI side
+has seen the core reset, so a request raised in the window reaches the
+register file no later than the ``clk`` edge at which the flag falls and is
+taken as already seen. From the ``s_axi_aclk`` cycle after ``core_in_reset``
+falls the AXI side is idle, once the master has taken any SLVERR response,
+and an access that is waiting is accepted at most 6 ``Tc`` + 8 ``Ta`` after a
+one-cycle ``rst_n`` pulse falls, and at most 7 ``Tc`` + 5 ``Ta`` after
+``rst_n`` rises from a reset that the AXI side has already seen.
+
+In 1.0 the AXI side sees a short ``rst_n`` pulse only while ``s_axi_aclk`` is
+at most about 4.4 ns, since the synchronizer must sample the flag on two edges
+within its 8.9 ns, and a top that runs ``s_axi_aclk`` slower must hold
+``rst_n`` low for at least three ``s_axi_aclk`` cycles. The last request level
+is held high only in reset, so a request that reaches the register file after
+the flag has fallen is served, and a write then takes effect although the
+master got SLVERR. After a one-cycle ``rst_n`` pulse the flag is high for
+10 ``Tc``, and the request arrives at most 3 ``Ta`` + 3 ``Tc`` after the flag
+rises. This needs ``Ta`` above about 2.6 ns when both synchronizers resolve
+late and above about 4.4 ns when neither does. It cannot happen at 2.222 ns,
+nor when ``rst_n`` is held low for at least three ``s_axi_aclk`` cycles.
 
 Test mode
 ---------
