@@ -278,6 +278,119 @@ released in either order; an AXI reset alone during the handshake; a stopped
 ``s_axi_aclk``; test mode; and dispatch, wakeup, select and issue, which read
 neither the flag nor ``s_axi_aclk``.
 
+Review of the register port's order of service
+-----------------------------------------------
+
+Release 1.3 lets the register file serve an access before the AXI side
+completes its handshake, so that a core reset only delays an access. The change
+was reviewed from the requirements, the changed *Issue queue interface* and the
+change's plan, before its RTL patch was written into the project, by working
+cycle sequences through it at an ``s_axi_aclk`` of 2.222 ns with reset phases
+and pulse widths swept, in the reviewer's own small model as well as by hand.
+Seven findings came back. The RTL patch and *Issue queue interface*, sections
+Register access, Resets and Core reset at the register port, carry each fix,
+or list the edge that stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The plan withdrew a waiting access when the AXI reset and the AXI
+       side's copy of the core reset flag were both high. That copy lags the
+       flag by two or three ``aclk`` edges, so with ``rst_n`` rising at 50 ns
+       and ``s_axi_aresetn`` low from 51.8 to 54.8 ns the request was dropped
+       at 53.9 ns, the flag fell at 54.9 ns and the core served the request at
+       56.1 ns while its synchronized level was still high.
+     - high
+     - The core's flag now falls only on the AXI side's grant
+       (``reset_grant``), which rises only once the AXI side is out of its
+       own reset and holds no request that it may still withdraw. A request
+       is withdrawn only while no transfer owns it. An AXI reset that begins
+       after the grant and before the AXI side sees the core leave reset
+       still leaves a window of 2 ``Tc`` + 3 ``Ta``, which the interface
+       lists as open.
+     - bench run ``port_axi_reset`` at 2.222, 20 and 5 ns, which puts AXI
+       resets around the core reset's release with accesses in the core, and
+       the unit bench ``port_race`` (``make port_reset_unit``)
+   * - 2
+     - At power-up with ``s_axi_aresetn`` released at 2 ns and ``rst_n`` at
+       50 ns the two resets never overlapped at the AXI side, the request and
+       the acknowledge stayed unknown, and the port never took an access. In
+       silicon a request that powers up high would write a register after the
+       core left reset.
+     - high
+     - A request that no transfer owns is withdrawn whenever the AXI side sees
+       the core in reset, with or without its own reset, and the interface
+       asks for ``rst_n`` to be held for 4 ``aclk`` cycles of running clocks
+       at power-up.
+     - the power-on of every bench run, which holds ``rst_n`` for four
+       ``aclk`` cycles, and the own check ``unknown_outputs``
+   * - 3
+     - The bound of 9 ``Tc`` + 5 ``Ta`` after ``rst_n`` rises was two ``clk``
+       cycles loose, since the returned copy samples a level that has long
+       been stable.
+     - medium
+     - The bounds were worked again for the grant and for an access that is
+       offered while the AXI side sees the core in reset, and are given as a
+       table.
+     - bench run ``port_core_reset`` at the three periods, which holds every
+       waiting access to the bound table
+   * - 4
+     - The row for both resets stated its condition at the pins, but the
+       design decides on its own view of the two resets at one ``aclk`` edge,
+       so pins that overlap can still see the access served.
+     - medium
+     - The interface states the internal condition, the order in which the
+       AXI side sees the two resets.
+     - bench run ``port_axi_reset``, both resets in each order
+   * - 5
+     - The serve term takes the asynchronously asserted core reset, which
+       reaches the acknowledge and the read data register through different
+       paths, so the window in which a read can return the previous read's
+       value is their skew plus both setup and hold windows, not one flop's.
+     - medium
+     - Not removed: it would rebuild the serve logic of every register in
+       both routed databases. The interface lists the edge with its window.
+     - none, since a zero-delay simulation cannot show it; open
+   * - 6
+     - The take term had the AXI reset in it, which is asserted
+       asynchronously, so the request and the 49 holding register bits could
+       sample it differently and the core could serve a write of mixed
+       address and data. Releases 1.0 and 1.1 have the same window at their
+       handshake edge.
+     - high
+     - The take sees the AXI reset through a flop of its own
+       (``areset_last``), so every holding register and the request sample one
+       value.
+     - equivalence of each routed netlist with the 1.3 RTL, which holds the
+       flop; a zero-delay simulation cannot show the window
+   * - 7
+     - Wording: the take row left out the AXI reset, the row of the next take
+       gave the edge at which the acknowledge is seen low rather than the
+       take, and the first listed edge was a specified case.
+     - low
+     - Corrected in *Issue queue interface*.
+     - none
+
+The review worked these through and found them sound: the request and
+acknowledge handshake cannot deadlock without resets; a core reset alone never
+serves an access twice and makes it wait with ready low; an AXI reset alone
+keeps the request, gives no response and waits for the acknowledge to fall;
+ready comes only after valid, the two write readies rise together and the
+response follows the joint handshake; write channels raised in different
+cycles and a read offered with a one-channel write behave as in 1.1; the
+holding registers and the read data stay stable while the other side samples
+them; the bound of 4 ``Tc`` + 5 ``Ta`` from take to handshake; the rows of the
+flag table; the counter-read rule; no path of ``rst_n`` reaches
+``s_axi_aclk`` logic without the synchronizer; the 1.0 GHz grade widens none of
+these windows.
+
 Review of the 1.0 GHz grade
 ---------------------------
 
