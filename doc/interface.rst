@@ -477,11 +477,11 @@ which is why most rules give two edges.
 event                                     when
 ========================================  ==================================================
 access taken                              first ``s_axi_aclk`` edge at which the AXI side is
-                                          idle, out of its own reset, does not see the
-                                          core in reset, and sees ``s_axi_awvalid`` and
-                                          ``s_axi_wvalid`` both high (a write) or
-                                          ``s_axi_arvalid`` high and neither write valid
-                                          (a read)
+                                          idle, was out of its own reset at the edge
+                                          before, does not see the core in reset, and
+                                          sees ``s_axi_awvalid`` and ``s_axi_wvalid``
+                                          both high (a write) or ``s_axi_arvalid`` high
+                                          and neither write valid (a read)
 access served in the core domain          third or fourth ``clk`` edge after it is taken, or
                                           the ``clk`` edge after the core reset flag falls
                                           if that is later
@@ -586,7 +586,11 @@ reset                           effect
                                 acknowledge. The queues and registers keep running.
                                 If the AXI side sees a core reset before the access
                                 is served, it withdraws the access instead, as for
-                                both resets below.
+                                both resets below. The take sees the AXI reset
+                                through a flop, one edge late, so an access offered
+                                at the first edge of the AXI reset can still be
+                                taken, and is then served or withdrawn in the same
+                                way, with no response.
 both                            Each domain behaves as above. An access whose
                                 transfer an AXI reset has dropped, and which the core
                                 has not yet served, is withdrawn at the first
