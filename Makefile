@@ -445,3 +445,6 @@ include eco/reset/reset_eco.mk
 
 # The 1.0 GHz speed grade
 include grade/grade.mk
+
+# The register port's order of service and handshake, on both speed bins
+include eco/port_reset/port_reset_eco.mk

@@ -10,6 +10,9 @@ def main():
     parser.add_argument("--start", required=True, help="DEF that the ECO started from")
     parser.add_argument("--changes", action="append", required=True, help="change records, in stage order")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--record", default="the reset ECO's", help="whose change records these are")
+    parser.add_argument("--reason", default="the reset patch removed the release counter and its logic, renamed the "
+                        "flag register after its new enable, and moved only what its change records list")
     options = parser.parse_args()
 
     # Added and resized cells count in the sign-off's figures and need no entry. A removed or
@@ -33,7 +36,7 @@ def main():
         sys.exit("the change records name no removed or moved cell")
 
     with open(options.out, "w") as table:
-        table.write("# Written by eco/reset/frozen_table.py from the reset ECO's change records.\n")
+        table.write(f"# Written by eco/reset/frozen_table.py from {options.record} change records.\n")
         table.write("[frozen]\n")
         table.write(f'start = "{options.start}"\n')
         table.write('keep = ["placement", "pins", "pin_order", "outline"]\n')
@@ -42,8 +45,7 @@ def main():
             quoted = name.replace("\\", "\\\\").replace('"', '\\"')
             table.write(f'  "{quoted}",\n')
         table.write("]\n")
-        table.write('reason = "the reset patch removed the release counter and its logic, renamed the flag register '
-                    'after its new enable, and moved only what its change records list"\n')
+        table.write(f'reason = "{options.reason}"\n')
     print(f"{len(names)} removed or moved cells named in {options.out}")
 
 
