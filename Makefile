@@ -169,43 +169,82 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 # and Vt checks.
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
-# Sign-off of the whole block, from the netlist through the routed layout and its GDS, then
-# the project's own checks, for four configurations: the frozen design, the kit-update ECO on
-# its database, the reset ECO on the kit update's, and the 1.0 GHz grade. The four databases
-# are built first. Then the four runs of the sign-off command go SIGNOFF_SLOTS at a time,
-# SIGNOFF_JOBS jobs each and the longest first, while the own checks run in turn on
-# CHECK_THREADS threads, so that together they fill the machine's 15 cores. Memory sets the
-# number of slots: a run holds about 5 GB itself, and its routing check starts a router of up
-# to 7.3 GB, so four side by side overran the 47 GB of this machine and lost a router to the
-# out-of-memory killer (run release-1.2-2); two leave room. Every part runs, and any part
-# failing fails the target.
+# Sign-off of release 1.3
+# The six databases are built first: the frozen design, the kit-update ECO, the reset ECO, the
+# 1.0 GHz grade, and the port-reset ECO on the reset ECO's database and on the grade's. The
+# four released ones must rebuild with the DEF of their release, whose MD5 sums
+# runs/released.md5 holds, so that their release-1.2 sign-off stands for them. Only the two
+# port-reset configurations then go to the sign-off command, side by side at SIGNOFF_JOBS jobs
+# each, while their own checks run in turn on CHECK_THREADS threads, 15 cores together. Memory
+# sets the number of slots: a run holds about 5 GB itself, and its routing check starts a
+# router of up to 7.3 GB, so four side by side overran the 47 GB of this machine (run
+# release-1.2-2), while two peaked at 27.8 GB. Every part runs, and any part failing fails the
+# target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 3
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := issue_queue_1ghz issue_queue_reset_eco issue_queue_eco issue_queue
+SIGNOFF_CONFIGS := issue_queue_1ghz_port_reset_eco issue_queue_port_reset_eco
+SIGNOFF_OWN_CHECKS := port_reset_eco_own_checks grade_port_reset_eco_own_checks
 
-.PHONY: signoff_databases signoff_frozen signoff_eco eco_own_checks
+# Every configuration, the longest first, outside the release
+SIGNOFF_ALL_CONFIGS := issue_queue_1ghz issue_queue_1ghz_port_reset_eco issue_queue_reset_eco \
+	issue_queue_port_reset_eco issue_queue_eco issue_queue
+SIGNOFF_ALL_OWN_CHECKS := grade_own_checks grade_port_reset_eco_own_checks reset_eco_own_checks \
+	port_reset_eco_own_checks eco_own_checks own_checks
+
+.PHONY: signoff_databases signoff_all signoff_frozen signoff_eco eco_own_checks released_md5 released_md5_fails
 
 signoff_databases: synth layout eco reset_eco
 	$(MAKE) --no-print-directory grade_1ghz
+	$(MAKE) --no-print-directory port_reset_eco
+	$(MAKE) --no-print-directory grade_port_reset_eco
 
-signoff: signoff_databases
-	@status=0; mkdir -p build/signoff; rm -f build/signoff/*.status; \
-	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SLOTS) -I CONFIG sh -c \
+# $(call signoff_runs,CONFIGS,CHECKS) runs the sign-off command on CONFIGS, SIGNOFF_SLOTS at a
+# time in the order given, and the CHECKS targets in turn beside them, then prints each run's
+# verdict and sets status to 1 on any failure. The sub-makes stand in this macro rather than in
+# the recipes, so that make -n prints them and starts no run.
+signoff_runs = mkdir -p build/signoff; \
+	for config in $(1); do rm -f build/signoff/$$config.status; done; \
+	printf '%s\n' $(1) | xargs -P $(SIGNOFF_SLOTS) -I CONFIG sh -c \
 		'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/CONFIG.console 2>&1; \
 		 echo $$? > build/signoff/CONFIG.status' & \
-	$(MAKE) --no-print-directory own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
-	$(MAKE) --no-print-directory reset_eco_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
-	$(MAKE) --no-print-directory grade_own_checks TOOL_THREADS=$(CHECK_THREADS) || status=1; \
+	for checks in $(2); do $(MAKE) --no-print-directory $$checks TOOL_THREADS=$(CHECK_THREADS) || status=1; done; \
 	wait; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(1); do \
 		echo "$$config: $$(tail -1 build/signoff/$$config.console)"; \
 		[ "$$(cat build/signoff/$$config.status)" = 0 ] || status=1; \
-	done; \
+	done
+
+signoff: signoff_databases
+	@status=0; ( $(call md5_check,$(RELEASED_MD5),$(CHECKS_DIR)/released_md5.log); \
+		$(call verdict,$(CHECKS_DIR)/released_md5.log,$(CHECKS_DIR)/released_md5.txt) ) || status=1; \
+	$(call signoff_runs,$(SIGNOFF_CONFIGS),$(SIGNOFF_OWN_CHECKS)); \
 	exit $$status
+
+signoff_all: signoff_databases
+	@status=0; $(call signoff_runs,$(SIGNOFF_ALL_CONFIGS),$(SIGNOFF_ALL_OWN_CHECKS)); exit $$status
+
+# DEF sums of the released databases
+# $(call md5_check,LIST,LOG) holds each file of LIST to its sum.
+RELEASED_MD5 := runs/released.md5
+md5_check = mkdir -p $(dir $(2)); scripts/check_md5.sh $(1) > $(2) 2>&1
+
+released_md5: scripts/check_md5.sh $(RELEASED_MD5)
+	@$(call md5_check,$(RELEASED_MD5),$(CHECKS_DIR)/released_md5.log); \
+		$(call verdict,$(CHECKS_DIR)/released_md5.log,$(CHECKS_DIR)/released_md5.txt)
+
+# The bad input lists one stand-in with its own sum and one with the frozen release's, and
+# the check must pass the first and fail the second.
+MD5_CASE := tests/cases/released_md5_wrong.md5
+
+released_md5_fails: scripts/check_md5.sh $(MD5_CASE) tests/cases/released_md5_kept.txt tests/cases/released_md5_changed.txt
+	@$(call md5_check,$(MD5_CASE),$(CHECKS_DIR)/released_md5_fails.log); \
+		$(call must_fail,$(CHECKS_DIR)/released_md5_fails.log,$(CHECKS_DIR)/released_md5_fails.txt,a stand-in listed with a wrong sum); \
+		grep -q "^FAIL released_md5 tests/cases/released_md5_changed.txt md5 " $(CHECKS_DIR)/released_md5_fails.txt \
+		&& grep -q "^PASS released_md5 tests/cases/released_md5_kept.txt " $(CHECKS_DIR)/released_md5_fails.txt \
+		|| { echo "the check did not judge each stand-in by its own sum"; exit 1; }
 
 # One configuration at a time
 signoff_frozen: synth layout
