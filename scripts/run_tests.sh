@@ -86,8 +86,9 @@ step signoff_mutants function_run "$mutant_jobs" mutants mutants &
     step reset_bench_1_0 make reset_bench_1_0 TOOL_THREADS=2
     step reset_request_race make reset_request_race reset_request_race_fails TOOL_THREADS=2
 
-    # The port-reset ECO's bench runs, on its patched copy and on the 1.1 RTL, and its unit bench
-    step port_reset_bench make port_reset_bench port_reset_bench_1_1 TOOL_THREADS=2
+    # The port-reset ECO's bench runs, on its patched copy and on the 1.1 RTL, the earlier runs on
+    # its patched copy, and its unit bench
+    step port_reset_bench make port_reset_bench port_reset_bench_1_1 port_reset_bench_kept TOOL_THREADS=2
     step port_reset_unit make port_reset_unit port_reset_unit_fails TOOL_THREADS=2
 ) &
 
