@@ -30,7 +30,7 @@ diff -ruN a/rtl/axi_slave.sv b/rtl/axi_slave.sv
  
    // acknowledge synchronizer
    // It has no reset, so an AXI reset never forgets an acknowledge that is still high.
-@@ -48,40 +49,54 @@
+@@ -48,40 +49,55 @@
      .q   (ack_seen)
    );
  
@@ -49,6 +49,7 @@ diff -ruN a/rtl/axi_slave.sv b/rtl/axi_slave.sv
 +  logic take_read;
 +  logic take;
 +  logic served;
++  logic owed;
 +  logic write_handshake;
 +  logic read_handshake;
 +
@@ -101,7 +102,7 @@ diff -ruN a/rtl/axi_slave.sv b/rtl/axi_slave.sv
  
    // request holding registers
    logic hold_clk;
-@@ -90,35 +105,35 @@
+@@ -90,35 +106,33 @@
      .DRIVE (8)
    ) u_hold_gate (
      .clk         (aclk),
@@ -130,13 +131,13 @@ diff -ruN a/rtl/axi_slave.sv b/rtl/axi_slave.sv
 -  // An AXI reset leaves a raised request up until the core answers it, because the
 -  // core may already be serving it. The core reset drops it at once, since the
 -  // register file serves nothing while its reset flag is set.
+-  logic owed;
+-  logic answer;
+-
 +  // A request stays up through either reset alone: the core may be serving it in an AXI
 +  // reset, and in a core reset it is served once the core leaves reset. One that no
 +  // transfer owns any more, after an AXI reset or at power-up, is withdrawn while the core
 +  // is seen in reset, before the release is granted.
-   logic owed;
--  logic answer;
- 
    always_ff @(posedge aclk) begin
 -    if (core_in_reset || ack_seen) begin
 +    if (ack_seen || (core_in_reset && !owed)) begin
@@ -146,7 +147,7 @@ diff -ruN a/rtl/axi_slave.sv b/rtl/axi_slave.sv
        req <= 1'b1;
      end
    end
-@@ -126,64 +141,66 @@
+@@ -126,64 +140,66 @@
    always_ff @(posedge aclk) begin
      if (areset) begin
        owed <= 1'b0;
