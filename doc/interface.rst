@@ -665,8 +665,9 @@ flag rises                              first or second ``clk`` edge after ``rst
 core domain leaves reset                third or fourth ``clk`` edge after ``rst_n``
                                         rises
 ``reset_grant`` rises (1.3)             next ``s_axi_aclk`` edge after ``core_in_reset``
-                                        rises, or after the AXI reset ends if that is
-                                        later
+                                        rises, after the AXI reset ends, or after the
+                                        edge that withdraws a request that no transfer
+                                        owns, whichever is latest
 returned copy rises                     second or third ``clk`` edge after the answer
                                         rises, or the second ``clk`` edge after the core
                                         leaves reset if that is later
