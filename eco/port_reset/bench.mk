@@ -50,9 +50,10 @@ port_reset_bench_kept: $(PORT_SRC)/patched.stamp
 # The register file and the AXI side together, with the crossings between them delayed by one
 # edge where a trial asks for it, as a first flop that resolves late can make them, and core
 # and AXI resets at the edges that zero-delay simulation of the top does not reach: a request
-# meeting the flag, the serve edge, an acknowledge that must outlast a core reset, and an AXI
-# reset in service. The twin runs on a register file whose acknowledge the core reset clears
-# again, where a served access is served a second time after the reset, so the bench must fail.
+# meeting the flag, the serve edge, an acknowledge that must outlast a core reset, an AXI reset
+# in service, and a read in the first cycle after the shortest AXI reset. The twin runs on a
+# register file whose acknowledge the core reset clears again, where a served access is served
+# a second time after the reset, so the bench must fail.
 PORT_RACE_DIR := $(PORT_BENCH_DIR)/port_race
 PORT_RACE_FILES := $(addprefix $(PORT_SRC)/rtl/,iq_pkg.sv clock_gate.sv sync_bit.sv sync_bit_clear.sv axi_slave.sv)
 PORT_RACE_BENCH := $(PORT_SRC)/tb/kit_models/asap7_icg.sv eco/port_reset/port_race_tb.sv

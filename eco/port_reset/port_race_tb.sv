@@ -316,7 +316,8 @@ module port_race_tb;
   // acknowledge, and the serve edge is waited for from the take, so a negative offset
   // falls before it. Each trial gives the outcome that the rules fix.
   typedef enum int {AT_OFFER, AT_TAKE, AT_SERVE, AT_ACK_SEEN} anchor_t;
-  typedef enum int {CORE_PULSE, CORE_LONG, AXI_ALONE, AXI_THEN_CORE, BOTH_AXI_FIRST, BOTH_CORE_FIRST} reset_kind_t;
+  typedef enum int {CORE_PULSE, CORE_LONG, AXI_ALONE, AXI_SHORT, AXI_THEN_CORE, BOTH_AXI_FIRST, BOTH_CORE_FIRST,
+                    BOTH_AXI_SHORT} reset_kind_t;
   typedef enum int {WAITS, SERVED_BEFORE, EITHER, SERVED_IN_AXI_RESET, WITHDRAWN, MAYBE_TAKEN} outcome_t;
 
   typedef struct {
@@ -329,6 +330,7 @@ module port_race_tb;
     bit          ack_late;
     bit          flag_late;
     bit          copy_late;
+    bit          read_after;
     outcome_t    outcome;
   } race_t;
 
@@ -336,7 +338,7 @@ module port_race_tb;
 
   function automatic void add(string name, bit write, anchor_t anchor, real offset_ns, reset_kind_t kind,
                               outcome_t outcome, bit req_late = 1'b0, bit ack_late = 1'b0, bit flag_late = 1'b0,
-                              bit copy_late = 1'b0);
+                              bit copy_late = 1'b0, bit read_after = 1'b0);
     race_t r;
     r.name = name;
     r.write = write;
@@ -347,6 +349,7 @@ module port_race_tb;
     r.ack_late = ack_late;
     r.flag_late = flag_late;
     r.copy_late = copy_late;
+    r.read_after = read_after;
     r.outcome = outcome;
     races.push_back(r);
   endfunction
@@ -393,6 +396,32 @@ module port_race_tb;
     add("AXI reset before the take", 1'b1, AT_OFFER, 0.3, AXI_ALONE, MAYBE_TAKEN);
     add("AXI reset, then a core reset before the serve", 1'b1, AT_TAKE, 0.3, AXI_THEN_CORE, WITHDRAWN);
 
+    // the shortest AXI reset after the take, then a read offered in the first cycle after
+    // it ends. The core still serves the write, and an acknowledge one edge late reaches the
+    // AXI side at the first edge at which it could take the read.
+    add("short AXI reset after the take, then a read", 1'b1, AT_TAKE, 0.3, AXI_SHORT, SERVED_IN_AXI_RESET,
+        1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+    add("short AXI reset, request one edge late, then a read", 1'b1, AT_TAKE, 0.3, AXI_SHORT, SERVED_IN_AXI_RESET,
+        1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+    add("short AXI reset, acknowledge one edge late, then a read", 1'b1, AT_TAKE, 0.3, AXI_SHORT, SERVED_IN_AXI_RESET,
+        1'b0, 1'b1, 1'b0, 1'b0, 1'b1);
+    add("short AXI reset, request and acknowledge one edge late, then a read", 1'b1, AT_TAKE, 0.3, AXI_SHORT,
+        SERVED_IN_AXI_RESET, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1);
+    add("short AXI reset after the take of a read, acknowledge one edge late, then a read", 1'b0, AT_TAKE, 0.3, AXI_SHORT,
+        SERVED_IN_AXI_RESET, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1);
+
+    // the shortest AXI reset and a core reset together after the take. The AXI reset is over
+    // when the port first sees the core reset, with the dropped request still up, so the
+    // withdrawal comes at an edge at which the release could be granted.
+    add("short AXI reset with a core reset, then a read", 1'b1, AT_TAKE, 0.3, BOTH_AXI_SHORT, WITHDRAWN,
+        1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+    add("short AXI reset with a core reset, request one edge late, then a read", 1'b1, AT_TAKE, 0.3, BOTH_AXI_SHORT,
+        WITHDRAWN, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+    add("short AXI reset with a core reset, flag one edge late to the port, then a read", 1'b1, AT_TAKE, 0.3,
+        BOTH_AXI_SHORT, WITHDRAWN, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    add("short AXI reset with a core reset, request and flag one edge late, then a read", 1'b1, AT_TAKE, 0.3,
+        BOTH_AXI_SHORT, WITHDRAWN, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1);
+
     // both resets with the access waiting for the core, either released first
     add("both resets, the AXI reset released first", 1'b1, AT_TAKE, 0.3, BOTH_AXI_FIRST, WITHDRAWN);
     add("both resets, the core reset released first", 1'b1, AT_TAKE, 0.3, BOTH_CORE_FIRST, WITHDRAWN);
@@ -428,6 +457,41 @@ module port_race_tb;
   always @(negedge core_reset_flag) flag_fall_ns = $realtime;
   always @(posedge aclk) aclk_edges.push_back($realtime);
 
+  // The handshake comes at the fourth or fifth aclk edge after the serve
+  function automatic void check_handshake(realtime serve_ns, string what);
+    realtime early = nth_after(aclk_edges, serve_ns, 4);
+    realtime late = nth_after(aclk_edges, serve_ns, 5);
+    require(handshake_time >= early - 0.01 && handshake_time <= late + 0.01,
+            $sformatf("%s served at %0.3f ns completed its handshake at %0.3f ns, not at the fourth or fifth aclk edge after",
+                      what, serve_ns, handshake_time));
+  endfunction
+
+  // A read offered in the first cycle after the AXI reset ends is taken once the AXI side
+  // is idle, and is served and answered normally. The trial's own events are set aside
+  // while it runs.
+  task automatic read_after_axi_reset(logic [11:0] addr, logic [31:0] value);
+    realtime trial_takes [$] = take_times;
+    realtime trial_serves [$] = serve_times;
+
+    require(handshake_time < 0.0, "the access completed its handshake across the AXI reset");
+    clear_events();
+    offer(1'b0, addr, 32'd0);
+    wait_done(400.0 * aclk_period_ns, "the read after the AXI reset");
+    settle();
+    require(take_times.size() == 1, $sformatf("the AXI side raised %0d requests for the read after the AXI reset",
+                                              take_times.size()));
+    require(serve_times.size() == 1, $sformatf("the read after the AXI reset was served %0d times", serve_times.size()));
+    if (serve_times.size() != 0 && handshake_time >= 0.0) check_handshake(serve_times[0], "the read after the AXI reset");
+    require(response_data === value, $sformatf("the read after the AXI reset returned 0x%08h, expected 0x%08h",
+                                               response_data, value));
+    $display("INFO port_race %s: read after the AXI reset taken at %0.3f ns, served %0d times, handshake at %0.3f ns",
+             trial_name, take_times.size() != 0 ? take_times[0] : -1.0, serve_times.size(), handshake_time);
+
+    take_times = trial_takes;
+    serve_times = trial_serves;
+    handshake_time = -1.0;
+  endtask
+
   int trials = 0;
 
   task automatic run_race(race_t r);
@@ -444,6 +508,7 @@ module port_race_tb;
     int          serve_edge;
     bit          served_before;
     bit          core_reset;
+    bit          axi_reset;
 
     trial_name = $sformatf("%s at %0.3f ns", r.name, aclk_period_ns);
     settle();
@@ -484,13 +549,21 @@ module port_race_tb;
     if (anchor_ns + r.offset_ns < $realtime) fail("the bench passed the time of the reset");
     #(anchor_ns + r.offset_ns - $realtime);
     fall_ns = $realtime;
-    core_reset = r.kind != AXI_ALONE;
+    core_reset = r.kind != AXI_ALONE && r.kind != AXI_SHORT;
+    axi_reset = r.kind != CORE_PULSE && r.kind != CORE_LONG;
 
     // the reset
     case (r.kind)
       CORE_PULSE: core_reset_for(3);
       CORE_LONG: core_reset_for(60);
       AXI_ALONE: axi_reset_for(3);
+      AXI_SHORT: axi_reset_for(2);
+      BOTH_AXI_SHORT: begin
+        fork
+          core_reset_for(3);
+        join_none
+        axi_reset_for(2);
+      end
       AXI_THEN_CORE: begin
         areset = 1'b1;
         #0.3;
@@ -525,7 +598,12 @@ module port_race_tb;
     endcase
 
     // service
-    if (r.kind == AXI_ALONE || r.kind == AXI_THEN_CORE || r.kind == BOTH_AXI_FIRST || r.kind == BOTH_CORE_FIRST) begin
+    if (r.read_after) begin
+      logic [31:0] held;
+      if (r.write) held = r.outcome == WITHDRAWN ? DOWN_RESET : value;
+      else held = core_reset ? UP_RESET : before_value;
+      read_after_axi_reset(addr, held);
+    end else if (axi_reset) begin
       repeat (60) @(posedge clk);
       require(handshake_time < 0.0, "the access completed its handshake across the AXI reset");
     end else begin
@@ -567,14 +645,8 @@ module port_race_tb;
                           take_ns, serve_ns, early, late));
       end
 
-      // the handshake: the fourth or fifth aclk edge after the serve
-      if (handshake_time >= 0.0) begin
-        realtime early = nth_after(aclk_edges, serve_ns, 4);
-        realtime late = nth_after(aclk_edges, serve_ns, 5);
-        require(handshake_time >= early - 0.01 && handshake_time <= late + 0.01,
-                $sformatf("the access served at %0.3f ns completed its handshake at %0.3f ns, not at the fourth or fifth aclk edge after",
-                          serve_ns, handshake_time));
-      end
+      // the handshake
+      if (handshake_time >= 0.0) check_handshake(serve_ns, "the access");
     end
 
     case (r.outcome)
@@ -592,7 +664,7 @@ module port_race_tb;
       logic [31:0] expected;
       if (r.outcome == WITHDRAWN) expected = DOWN_RESET;
       else if (r.outcome == MAYBE_TAKEN) expected = serve_times.size() != 0 ? value : before_value;
-      else if (r.kind == AXI_ALONE) expected = value;
+      else if (!core_reset) expected = value;
       else expected = served_before ? DOWN_RESET : value;
       expect_read(DOWN, expected, "after the trial");
     end else if (handshake_time >= 0.0) begin
