@@ -45,6 +45,9 @@ release-1.2     d9046c1  release (ac)    +46.4     0          +8.5        0     
 release-1.2-k   d9046c1  release (ac)    +30.1     0          +11.4       0         0        7,892 design  `release-1.2`_
 release-1.2-r   d9046c1  release (ac)    +31.1     0          +11.4       0         0        7,891 design  `release-1.2`_
 release-1.2-g   d9046c1  release (ac)    +20.1     0          +9.2        0         0        7,962 design  `release-1.2`_
+port-reset-1    bb9a678  GDS (ad)        +15.0     0          +9.5        0         0        7,891 design  `port-reset-eco-1`_
+port-reset-1-g  bb9a678  GDS (ad)        +9.1      0          +9.2        0         0        7,963 design  `port-reset-eco-1`_
+release-1.3-1   cd23b35  stopped (ae)    not run   not run    not run     not run   not run  7,891 design  `release-1.3-1`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -179,6 +182,16 @@ all four configurations, all own checks pass, and every record in
 ECO, the reset ECO and the grade; all four layouts have the DEF of earlier
 runs (release-1.1 and grade-1ghz-1). The grade's setup is at 1.000 ns.
 
+(ad) The port-reset ECO of 1.3 on the reset ECO's database at 900 MHz (the first
+row) and on the 1.0 GHz grade's (``-g``), from the working tree that commit
+bb9a678 holds. Setup and hold are the project's own routed timing at the kit
+update's capacitance, since the sign-off command was not run on them here.
+
+(ae) The first release run of 1.3, stopped by the sign-off command because it
+was asked to write the new configurations' record under the release bars. The
+six databases were built, the four released ones with their DEF MD5 sums, and
+every own check passed on both 1.3 databases.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -203,3 +216,5 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _release-1.2-1: release-1.2-1.rst
 .. _release-1.2-2: release-1.2-2.rst
 .. _release-1.2: release-1.2.rst
+.. _port-reset-eco-1: port-reset-eco-1.rst
+.. _release-1.3-1: release-1.3-1.rst
