@@ -2,60 +2,12 @@
 source flow/kit.tcl
 source flow/timing.tcl
 source eco/eco_common.tcl
+source eco/edit_common.tcl
 
 read_db $::env(PORT_START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The database escapes the brackets of bus bits in instance names.
-proc find_inst {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  error "patch: no instance $name"
-}
-
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "patch: [$inst getName]/$pin is not connected"
-  }
-  return [$iterm getNet]
-}
-
-proc has_loads {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A logic cell is dead when none of its outputs reaches a load.
-proc is_dead {inst} {
-  if {[is_physical $inst]} {
-    return 0
-  }
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    incr outputs
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [has_loads $net]} {
-      return 0
-    }
-  }
-  expr {$outputs > 0}
-}
 
 # Scan pins are left out, so that the chain does not count as a functional load. A buffer that
 # hold repair put into the chain counts as part of it.
@@ -146,12 +98,7 @@ puts "patch: [llength $endpoints] endpoints, [llength $cells] cells, [dict size 
 
 remove_fillers
 set before [cell_snapshot]
-set dead_before {}
-foreach inst [$block getInsts] {
-  if {[is_dead $inst]} {
-    lappend dead_before [$inst getName]
-  }
-}
+set dead_before [dead_cells]
 global_route -start_incremental
 
 # Renamed registers
@@ -244,25 +191,6 @@ foreach name $removed {
 
 # Dead logic out
 # Port buffers stay, since the new cones take up the inputs whose old loads all go.
-proc sweep_dead {dead_before} {
-  set block [ord::get_db_block]
-  set swept 0
-  while {1} {
-    set dead {}
-    foreach inst [$block getInsts] {
-      if {[$inst getName] ni $dead_before && ![$inst isDoNotTouch] && [is_dead $inst]} {
-        lappend dead $inst
-      }
-    }
-    if {![llength $dead]} break
-    foreach inst $dead {
-      odb::dbInst_destroy $inst
-      incr swept
-    }
-  }
-  return $swept
-}
-
 set swept [sweep_dead $dead_before]
 
 # Removed registers
@@ -456,27 +384,4 @@ global_connect
 legalize_changed [unchanged_cells $before]
 note_changes $before [cell_snapshot] "port handshake"
 
-destroy_touched_wires
-global_route -end_incremental
-
-set handle [open $eco_dir/1_patch_nets.txt w]
-puts $handle [join [lsort [dict keys $eco_nets]] "\n"]
-close $handle
-
-# Detailed route of the touched nets
-# The repair stage times the new paths on extracted wires, so they are routed here.
-set reports $eco_dir/reports
-file mkdir $reports
-filler_placement $filler_cells
-global_connect
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $reports/1_patch_drc.rpt \
-  -verbose 1
-if {[file size $reports/1_patch_drc.rpt] > 0} {
-  error "patch: routing violations left, see $reports/1_patch_drc.rpt"
-}
-
-write_changes $eco_dir/1_patch_changes.tsv
-write_db $eco_dir/1_patch.odb
+finish_patch

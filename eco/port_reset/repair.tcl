@@ -5,6 +5,7 @@
 source flow/kit.tcl
 source flow/timing.tcl
 source eco/eco_common.tcl
+source eco/edit_common.tcl
 
 read_db $eco_dir/1_patch.odb
 read_corner_libs
@@ -26,72 +27,17 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_corner_slacks patched
 
-# Endpoints of the patch
-# Every input of an added cell, and every load of a net that the patch touched
-set endpoints [dict create]
+# Pins and cells of the patch
+set endpoints [patch_endpoints $eco_dir]
 set patch_cells [dict create]
 set record [open $eco_dir/1_patch_changes.tsv]
 foreach line [split [read $record] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign [split $line "\t"] name cause detail
-  if {![string match "added *" $detail]} continue
-  dict set patch_cells $name 1
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set endpoints $name/[[$iterm getMTerm] getName] 1
-    }
+  if {[string match "added *" $detail]} {
+    dict set patch_cells $name 1
   }
 }
 close $record
-
-set record [open $eco_dir/1_patch_nets.txt]
-foreach name [split [string trim [read $record]] "\n"] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set endpoints [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
-    }
-  }
-}
-close $record
-
-proc pin_slack {pin corner side} {
-  with_output_to_variable text [list report_checks -through [get_pins $pin] -path_delay $side -scenes $corner -format slack_only]
-  set worst ""
-  foreach {match slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# Shift paths count too, so scan enable is free while the pins are timed.
-proc short_pins {endpoints stage} {
-  global hold_margin
-  release_scan_enable
-  set short {}
-  foreach pin [lsort [dict keys $endpoints]] {
-    set slacks {}
-    foreach corner {slow fast} {
-      foreach side {max min} {
-        lappend slacks [pin_slack $pin $corner $side]
-      }
-    }
-    lassign $slacks slow_setup slow_hold fast_setup fast_hold
-    foreach {slack margin} [list $slow_setup 0 $fast_setup 0 $slow_hold $hold_margin $fast_hold $hold_margin] {
-      if {$slack ne "" && $slack < $margin} {
-        lappend short $pin
-        puts [format "%s pin %-56s setup %8s %8s  hold %8s %8s" $stage $pin $slow_setup $fast_setup $slow_hold $fast_hold]
-        break
-      }
-    }
-  }
-  hold_scan_enable
-  puts "$stage: [llength $short] of [dict size $endpoints] patched pins short of setup or of the hold margin of $hold_margin ps"
-  return $short
-}
 
 set before [cell_snapshot]
 short_pins $endpoints patched

@@ -2,27 +2,12 @@
 source flow/kit.tcl
 source flow/timing.tcl
 source eco/eco_common.tcl
+source eco/edit_common.tcl
 
 read_db $::env(RESET_START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "patch: no instance $name"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "patch: [$inst getName]/$pin is not connected"
-  }
-  return [$iterm getNet]
-}
 
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -45,35 +30,6 @@ proc new_cell {master name location orient} {
 
 proc connect {inst pin net} {
   [$inst findITerm $pin] connect $net
-}
-
-proc has_loads {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A logic cell is dead when none of its outputs reaches a load.
-proc is_dead {inst} {
-  if {[is_physical $inst]} {
-    return 0
-  }
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    incr outputs
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [has_loads $net]} {
-      return 0
-    }
-  }
-  expr {$outputs > 0}
 }
 
 proc driver {net} {
@@ -130,12 +86,7 @@ if {[lsort $removed] ne [lsort $counter] || [lsort $added] ne [lsort [list $seen
 
 remove_fillers
 set before [cell_snapshot]
-set dead_before {}
-foreach inst [$block getInsts] {
-  if {[is_dead $inst]} {
-    lappend dead_before [$inst getName]
-  }
-}
+set dead_before [dead_cells]
 global_route -start_incremental
 
 # Counter out
@@ -181,20 +132,7 @@ foreach name $counter {
 [$request_last findITerm D] disconnect
 
 # Dead logic out
-set swept 0
-while {1} {
-  set dead {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] ni $dead_before && [is_dead $inst]} {
-      lappend dead $inst
-    }
-  }
-  if {![llength $dead]} break
-  foreach inst $dead {
-    odb::dbInst_destroy $inst
-    incr swept
-  }
-}
+set swept [sweep_dead $dead_before]
 puts "patch: $swept cells of the old next-state logic swept"
 
 # Flag
@@ -279,27 +217,4 @@ $flag setPlacementStatus PLACED
 set legalized [cell_snapshot]
 note_changes $after_patch $legalized "legalization move"
 
-destroy_touched_wires
-global_route -end_incremental
-
-set handle [open $eco_dir/1_patch_nets.txt w]
-puts $handle [join [lsort [dict keys $eco_nets]] "\n"]
-close $handle
-
-# Detailed route of the touched nets
-# The repair stage times the new paths on extracted wires, so they are routed here.
-set reports $eco_dir/reports
-file mkdir $reports
-filler_placement $filler_cells
-global_connect
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $reports/1_patch_drc.rpt \
-  -verbose 1
-if {[file size $reports/1_patch_drc.rpt] > 0} {
-  error "patch: routing violations left, see $reports/1_patch_drc.rpt"
-}
-
-write_changes $eco_dir/1_patch_changes.tsv
-write_db $eco_dir/1_patch.odb
+finish_patch

@@ -52,7 +52,7 @@ $(RESET_ECO_DIR)/design.json: design.json $(RESET_SRC)/patched.stamp eco/reset/b
 # ECO stages
 # They start from the kit update's routed database, and its routing and final stages serve
 # unchanged with this folder as theirs.
-RESET_COMMON := $(ECO_COMMON) $(SDC)
+RESET_COMMON := $(ECO_COMMON) eco/edit_common.tcl $(SDC)
 reset_layout = ECO_DIR=$(RESET_ECO_DIR) $(call run_layout,$(1),$(2))
 
 $(RESET_ECO_DIR)/0_start.odb: $(ECO_DIR)/6_final.odb
