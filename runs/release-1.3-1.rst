@@ -62,3 +62,8 @@ routed timing (own), SS and FF  +15.03 ps, +9.45 ps           +9.09 ps, +9.24 ps
 
 The memory peaked at 38.2 GB, with the two recording runs of
 signoff-port-reset-1 started beside the last own checks.
+
+After this run, commit ea20335 moved the netlist edits that both functional
+ECOs used into ``eco/edit_common.tcl``. ``make signoff_databases`` on a fresh
+clone of that commit with an empty build folder (12 min 54 s) gave the same six
+DEF MD5 sums: the four released ones above and the two 1.3 ones of this run.
