@@ -16,7 +16,9 @@ Views
 ``make views`` writes the hand-off views of the frozen routed block into
 ``build/views``, and ``make views_eco`` writes the same set for the ECO
 database into ``build/views_eco``, with its parasitics extracted on the kit
-update's wire capacitance.
+update's wire capacitance. The 1.3 databases have theirs from ``make
+views_port_reset_eco`` (900 MHz, ``build/views_port_reset_eco``) and ``make
+views_1ghz_port_reset_eco`` (1.0 GHz grade, ``build/views_1ghz_port_reset_eco``).
 
 =============================  ===============================================
 file                           contents
@@ -137,7 +139,25 @@ database                            ``rst_n`` at the register port
                                     acknowledged it. The top may also stop
                                     ``s_axi_aclk``; only register accesses
                                     then wait.
+1.3 (port-reset ECO, both speeds)   As 1.1. At power-up ``rst_n`` must also be
+                                    held until both clocks have run for four
+                                    ``s_axi_aclk`` cycles.
 ==================================  =============================================
+
+From 1.3 on a register access waits through a core reset instead of being
+answered SLVERR. The AXI side raises ``s_axi_awready``, ``s_axi_wready`` or
+``s_axi_arready`` only after the register file has served the access, so a
+master that offers an access while the core is in reset simply waits with its
+valid held, for as long as ``rst_n`` is held low. A bus whose interconnect
+times out waiting for ``ready`` must allow for the longest core reset that the
+top applies plus the bound after ``rst_n`` rises, which is 11 ``Tc`` + 9
+``Ta`` (32.2 ns at 900 MHz and 450 MHz, 31.0 ns with the 1.0 GHz grade), and
+after a one-cycle pulse 10 ``Tc`` + 13 ``Ta`` (40.0 ns and 38.9 ns). With the
+core out of reset the handshake comes at most 4 ``Tc`` + 5 ``Ta`` after the
+access is taken (15.6 ns and 15.1 ns), and the response is always OKAY. A read returns the register's
+value at the ``clk`` edge that serves it, before the address handshake. The
+three edges that stay open are listed in the interface document, section
+"Core reset at the register port".
 
 ``test_mode`` must be tied low in the product. It bypasses both reset
 synchronizers for the tester.
@@ -196,7 +216,8 @@ as 1.1, so its abstract drops into the slot that the 1.0 and 1.1 blocks take.
 ``make views_1ghz`` writes its views into ``build/views_1ghz``, the same set as
 above, with the grade's constraints (``clk`` at 1.000 ns) in the hand-off SDC
 and its parasitics extracted on the kit update's wire capacitance. Function,
-resets and the register port's cycle rules are those of 1.1.
+resets and the register port's cycle rules are those of 1.1, and those of the
+grade's port-reset ECO in 1.3 are those of 1.3.
 
 What differs for the top:
 
