@@ -48,6 +48,8 @@ release-1.2-g   d9046c1  release (ac)    +20.1     0          +9.2        0     
 port-reset-1    bb9a678  GDS (ad)        +15.0     0          +9.5        0         0        7,891 design  `port-reset-eco-1`_
 port-reset-1-g  bb9a678  GDS (ad)        +9.1      0          +9.2        0         0        7,963 design  `port-reset-eco-1`_
 release-1.3-1   cd23b35  stopped (ae)    not run   not run    not run     not run   not run  7,891 design  `release-1.3-1`_
+signoff-pr-1    17b3300  sign-off (af)   +31.4     0          +10.2       0         0        7,891 design  `signoff-port-reset-1`_
+signoff-pr-1-g  4df4e0b  sign-off (af)   +18.6     0          +9.2        0         0        7,963 design  `signoff-port-reset-1`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -192,6 +194,10 @@ was asked to write the new configurations' record under the release bars. The
 six databases were built, the four released ones with their DEF MD5 sums, and
 every own check passed on both 1.3 databases.
 
+(af) The sign-off command's whole runs of the two 1.3 configurations with
+``--record``: SIGNOFF PASS on both, 29 passed each. The grade's setup is at
+1.000 ns.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -218,3 +224,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _release-1.2: release-1.2.rst
 .. _port-reset-eco-1: port-reset-eco-1.rst
 .. _release-1.3-1: release-1.3-1.rst
+.. _signoff-port-reset-1: signoff-port-reset-1.rst
