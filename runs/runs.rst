@@ -50,6 +50,8 @@ port-reset-1-g  bb9a678  GDS (ad)        +9.1      0          +9.2        0     
 release-1.3-1   cd23b35  stopped (ae)    not run   not run    not run     not run   not run  7,891 design  `release-1.3-1`_
 signoff-pr-1    17b3300  sign-off (af)   +31.4     0          +10.2       0         0        7,891 design  `signoff-port-reset-1`_
 signoff-pr-1-g  4df4e0b  sign-off (af)   +18.6     0          +9.2        0         0        7,963 design  `signoff-port-reset-1`_
+release-1.3     df101b9  release (ag)    +31.4     0          +10.2       0         0        7,891 design  `release-1.3`_
+release-1.3-g   df101b9  release (ag)    +18.6     0          +9.2        0         0        7,963 design  `release-1.3`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -198,6 +200,12 @@ every own check passed on both 1.3 databases.
 ``--record``: SIGNOFF PASS on both, 29 passed each. The grade's setup is at
 1.000 ns.
 
+(ag) Release 1.3: ``make signoff SIGNOFF_ARGS=--release`` once on a clean
+checkout, SIGNOFF PASS under the release bars on both 1.3 databases (30
+passed each, the record compared), every own check passing on each, and the
+four released databases rebuilt with their DEF MD5 sums. The ``-g`` row is the
+1.0 GHz grade's, with setup at 1.000 ns.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -225,3 +233,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _port-reset-eco-1: port-reset-eco-1.rst
 .. _release-1.3-1: release-1.3-1.rst
 .. _signoff-port-reset-1: signoff-port-reset-1.rst
+.. _release-1.3: release-1.3.rst
