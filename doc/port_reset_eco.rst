@@ -94,9 +94,10 @@ Before and after
 ----------------
 
 The base figures are those of release 1.2 (run release-1.2, commit d9046c1),
-the 1.3 figures those of the sign-off runs of signoff-port-reset-1 and of the
-own checks in run release-1.3-1, on the same databases (their DEF MD5 sums are
-equal). Timing is setup at SS and hold at FF on parasitics that the sign-off
+the 1.3 figures those of the release run release-1.3 (commit df101b9), whose
+sign-off figures equal those of run signoff-port-reset-1 and whose own checks
+equal those of run release-1.3-1, on the same databases (their DEF MD5 sums
+are equal). Timing is setup at SS and hold at FF on parasitics that the sign-off
 command extracts on the kit update's rules, and power is at SS.
 
 ========================  ============  ============  ============  ============
@@ -128,18 +129,16 @@ Checked, each in full on the 1.3 databases or RTL:
 - the unit bench of the register file and the AXI side (``make
   port_reset_unit``), and its twin, which fails on an acknowledge that the
   core reset clears again;
-- the sign-off command's checks of both configurations, each whole, in run
-  signoff-port-reset-1;
-- every own check on both databases in run release-1.3-1, and each routed
-  netlist equivalent to the 1.3 RTL with scan enable at 0;
-- the four released databases rebuilt with their DEF MD5 sums, in run
-  release-1.3-1 and again after the ECO scripts were shared.
+- the sign-off command's checks of both configurations, each whole, with
+  ``--record`` in run signoff-port-reset-1 and under the release bars in run
+  release-1.3 (SIGNOFF PASS on both, 30 passed each, the record compared);
+- every own check on both databases in runs release-1.3-1 and release-1.3,
+  and each routed netlist equivalent to the 1.3 RTL with scan enable at 0;
+- the four released databases rebuilt with their DEF MD5 sums, in runs
+  release-1.3-1 and release-1.3 and again after the ECO scripts were shared.
 
 Not checked, or checked only in part:
 
-- The release run under the release bars, which is still to be made. The
-  sign-off runs of signoff-port-reset-1 gave SIGNOFF PASS on both, 29 passed
-  each, with the record not applicable since they wrote it.
 - The three edges that the interface lists as open need a timing simulation
   of asynchronous reset edges, which zero-delay simulation does not give.
 - DRC is sampled, 39 of 192 windows a draw.

@@ -316,20 +316,26 @@ before it completes the handshake, so it accepts no transfer while the
 register file is in reset and answers none with SLVERR. An access that a core
 reset catches waits and is served once after the core leaves reset.
 
-The release is not yet made. Its first release run, release-1.3-1 (commit
-cd23b35), rebuilt all six databases, held the four released ones to their DEF
-MD5 sums and passed every own check on both 1.3 databases, but the sign-off
-command refused to write the new configurations' record under the release
-bars. Their figures come instead from the sign-off runs of run
-signoff-port-reset-1, which wrote the record, and the release run is to be
-repeated on a checkout that holds it. Those runs gave
-SIGNOFF PASS on both configurations, 29 checks passed each (not applicable:
-antenna, rebuilt, levels, faults, and record, which they wrote).
+Release 1.3 is run release-1.3 (commit df101b9): ``make signoff
+SIGNOFF_ARGS=--release`` once, as one command, on a clean checkout with an
+empty build folder. It built all six databases in 9 min 24 s, held the four
+released ones to the DEF MD5 sums of their releases, and ran the sign-off
+command on the two 1.3 configurations side by side under the release bars:
+SIGNOFF PASS on both, 30 checks passed each (not applicable: antenna, rebuilt,
+levels, faults), the record check comparing 24 of 24 figures with the rows
+that run signoff-port-reset-1 wrote. Every own check passed on each database,
+and make exited with 0 after 2 h 9 min. The SIGNOFF PASS of release-1.2
+stands for the four unchanged databases, whose DEF is the same.
+
+The first release run, release-1.3-1 (commit cd23b35), was refused by the
+sign-off command because it was asked to write the new configurations' record
+under the release bars. The record was then written by the sign-off runs of
+signoff-port-reset-1 and committed before release-1.3.
 
 The README's table gives the two 1.3 databases' figures against the
 specification.
 
-Closed in this release so far:
+Closed in this release:
 
 - The register port's window before it sees a core reset, on both databases,
   with the cycle rules and the outcome of every reset case in *Issue queue
@@ -350,13 +356,15 @@ Closed in this release so far:
 - ``make signoff`` rebuilds all six databases and holds the four released
   ones to their DEF MD5 sums, a check of ours that a wrong sum in
   ``tests/cases`` fails. ``make signoff_all`` runs all six configurations.
-- The test command runs its steps in lanes side by side, in 776 s (12 min 56 s) on
-  this machine for a clean clone of commit df21bce, against 27 min 52 s
-  before.
+- The test command runs its steps in lanes side by side: 509 s (8 min 29 s)
+  on this machine for a clean clone of commit df101b9 with nothing else
+  running, and 776 s for commit df21bce with two sign-off runs beside it,
+  against 27 min 52 s before the lanes.
+- Release 1.3 under the release bars, run release-1.3, with the DEF MD5 sums
+  of all six databases in ``../runs/release-1.3.rst``.
 
 Open, estimated or unchecked, and listed:
 
-- The release run itself, on a checkout with the new record.
 - Three edges of the 1.3 register port, listed with their windows in *Issue
   queue interface*, section Core reset at the register port: a read served at
   the ``clk`` edge at which ``rst_n`` falls can return the previous read's
@@ -377,4 +385,8 @@ Open, estimated or unchecked, and listed:
   utilization against the own check's 47%, and an idle ratio of 14.0% at SS
   against 15%.
 - The records of ``runs/signoff.csv`` for the two new configurations were
-  written by the sign-off runs of signoff-port-reset-1, not by a release run.
+  written by the sign-off runs of signoff-port-reset-1, not by a release run,
+  since the sign-off command writes no record under the release bars; the
+  release run compared its figures with them.
+- ``make signoff`` peaked at 34.0 GB of memory (read once a minute) in run
+  release-1.3.
