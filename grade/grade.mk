@@ -86,7 +86,7 @@ signoff_1ghz: signoff_databases
 views_1ghz:
 	$(GRADE_ENV) $(MAKE) --no-print-directory views VIEWS_SOURCE=$(GRADE_LAYOUT_DIR) VIEWS_DIR=build/views_1ghz
 
-# The README's picture of the grade's routed layout
+# The release notes' picture of the grade's routed layout
 doc/layout_1ghz.png: $(GRADE_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(GRADE_LAYOUT_DIR)/picture_doc.log 2>&1 \

@@ -166,4 +166,5 @@ Not run
 -------
 
 DRC beyond the sign-off command's 39 of 192 windows, a second draw of windows
-on the grade's GDS, and the test command on this commit (see the README).
+on the grade's GDS, and the test command on this commit (see the release
+notes, section Release 1.2).
