@@ -63,8 +63,8 @@ port               dir  width  meaning
 =================  ===  =====  ==================================================
 
 Buses 0 to 3 belong to issue ports 0 to 3, buses 4 and 5 to load returns 0
-and 1. ``wake_tag`` of a bus keeps its last broadcast tag while the bus is
-idle, and is unknown after reset until the first broadcast on that bus.
+and 1. ``wake_tag`` of a bus keeps the tag that it last reported while the bus
+is idle, and is unknown after reset until the bus reports its first broadcast.
 
 Issue ports (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,10 +206,12 @@ Dispatch
 A bundle transfers in cycle ``N`` when ``disp_ready`` is high, at least one
 ``disp_valid`` bit is high and ``flush`` is low. All valid lanes of the bundle
 transfer together. Lanes need not be contiguous, and the lane index gives
-program order. ``disp_ready`` depends only on registers: it is high when the
-dispatch buffer has room for one whole bundle, and it is low while the core
-reset is asserted or being released. In a cycle with ``flush`` high no bundle
-transfers, whatever ``disp_ready`` shows, because rename is being flushed too.
+program order. ``disp_ready`` depends only on registers. It is high when the
+dispatch buffer has room for one whole bundle, and it falls as soon as
+``rst_n`` falls. It is high again from the second or third ``clk`` edge after
+``rst_n`` rises, so a bundle can transfer at the edge at which the core domain
+leaves reset. In a cycle with ``flush`` high no bundle transfers, whatever
+``disp_ready`` shows, because rename is being flushed too.
 
 The dispatch buffer holds two bundles. In each cycle the steer stage takes the
 oldest bundle in the buffer (the head) and places its remaining lanes in lane
@@ -227,10 +229,10 @@ so a bundle that transfers in cycle ``N`` can be steered in cycle ``N+1`` at
 the earliest. With four ALU ops, or one op of each kind, in every bundle, the
 buffer drains in every cycle and dispatch runs at four ops a cycle.
 
-A queue has room in cycle ``M`` when its allocation bank has a free entry, or
-when one of its open banks that is not closing is empty (see `Banks and
-allocation`_). Room is judged on the entries as they stand at the start of
-cycle ``M``.
+A queue has room in cycle ``M`` when its allocation bank is open, not closing
+and has a free entry, or when one of its open banks that is not closing is
+empty (see `Banks and allocation`_). Room is judged on the entries as they
+stand at the start of cycle ``M``.
 
 Ready bits
 ~~~~~~~~~~
@@ -272,7 +274,8 @@ ready at the end of that cycle.
   bus ``K`` in the cycle ``S`` of its grant, so that a dependent op can be
   granted in cycle ``S+1``.
 - A multiply takes three cycles, so port 2 broadcasts its tag on bus 2 in
-  cycle ``S+2`` and books bus 2 for that cycle.
+  cycle ``S+2`` and books bus 2 for that cycle. A multiply without a
+  destination books nothing.
 - Queue 2 still selects its oldest ready op. If that op is an ALU op with a
   destination and bus 2 is booked in this cycle, queue 2 grants nothing in
   this cycle, and the op is selected again in the next. An op without a
@@ -296,12 +299,15 @@ the queue because every op of an older bank is older than every op of a
 younger bank.
 
 When an op is placed in a queue in cycle ``M`` and the allocation bank has no
-free entry or is closing, the op goes to the lowest-numbered bank that is open,
-not closing and empty. That bank becomes the allocation bank and the youngest
-bank from cycle ``M+1``. The allocation bank can be closing only when a close
-was decided in the cycle that allocation moved to it (see `Resize`_). If there is no such bank the queue has no room, even if older
-banks have free entries. After reset all four banks are open, bank 0 is the
-allocation bank, and the age order is bank 0 (oldest) to bank 3.
+free entry, is closing or is dark, the op goes to the lowest-numbered bank that
+is open, not closing and empty. That bank becomes the allocation bank and the
+youngest bank from cycle ``M+1``. If there is no such bank the queue has no
+room, even if older banks have free entries. The allocation bank can be
+closing only when a close was decided in the cycle that allocation moved to it
+(see `Resize`_). It then goes dark like any closing bank and stays the
+allocation bank in ``STATUS[9:8]`` until allocation moves. After reset all four
+banks are open, bank 0 is the allocation bank, and the age order is bank 0
+(oldest) to bank 3.
 
 Resize
 ------
@@ -326,8 +332,9 @@ the sum shifted right by ``P``. Every queue decides in the same cycle.
 The core's commit and fetch counts are summed over a window as long as the
 period but two cycles earlier: the values presented in the last two cycles of
 a period count towards the next period. The ratio is high when the fetch sum is
-not zero and ``commit_sum * 256 >= RATIO.threshold * fetch_sum``. (The window
-is shifted because the inputs are registered at the pins and the ratio is
+not zero and ``commit_sum * 256 >= RATIO.threshold * fetch_sum``. The ratio
+uses ``RATIO.threshold`` as it stood in the cycle before the decision. (The
+window is shifted because the inputs are registered at the pins and the ratio is
 registered before the decision.) The first window after reset starts in the
 first cycle after reset.
 A period with no fetch never holds a downsize back, so an idle core comes
@@ -364,7 +371,8 @@ A full-queue stall of queue ``q`` is a cycle in which the first lane of the
 head bundle that cannot be placed is of a kind that queue ``q`` accepts, and
 queue ``q`` has no room. The rule looks only at the head bundle and at room,
 so a flush cycle can count a stall too. Each queue counts its stalls in the
-current period.
+current period. A stall in a period-end cycle counts towards the period that
+ends.
 When the count passes ``UP.threshold`` (count greater than the threshold) in
 cycle ``C``, the count restarts at zero, and with ``resize_en`` set and no
 forced bank count:
@@ -375,21 +383,25 @@ forced bank count:
   the same cycle, the reopened bank is the younger of the two;
 - otherwise nothing changes.
 
-The close is abandoned even when the closing bank starts empty in cycle ``C``.
-An upsize and a downsize can take effect in the same period-end cycle.
+The count is compared with ``UP.threshold`` only in a stall cycle, so a
+threshold written below the count acts at the next stall. The close is
+abandoned even when the closing bank starts empty in cycle ``C``. An upsize and
+a downsize can take effect in the same period-end cycle.
 
 Forced bank count
 ~~~~~~~~~~~~~~~~~
 
 With ``resize_en`` set and ``CTRL.force_banks`` from 1 to 4, the thresholds and
-the stall count are not used. Here a bank counts as open when it is neither
-dark nor closing. At the end of each period a queue with more open
-banks than the forced count and none closing starts to close a
-bank as above, and a queue with fewer open banks than the forced count opens
-its lowest-numbered dark bank as the youngest bank. Values 5 to 7 act as 4.
+the stall count decide nothing, and the count still runs and restarts as in
+`Upsize`_. Here a bank counts as open when it is neither dark nor closing. At
+the end of each period a queue with more open banks than the forced count and
+none closing starts to close a bank as above, and a queue with fewer open
+banks than the forced count opens its lowest-numbered dark bank as the youngest
+bank. Values 5 to 7 act as 4.
 
 With ``resize_en`` clear the controller starts no close and opens no bank, and
-a close already under way runs to its end.
+a close already under way runs to its end. The stall count runs and restarts
+as in `Upsize`_ here too.
 
 Flush
 -----
@@ -406,6 +418,7 @@ cycle ``F``:
 - load returns sampled in cycle ``F`` are dropped. A load sampled in cycle
   ``F-1`` is broadcast in cycle ``F`` and reported on ``wake_`` in ``F+1`` as
   usual;
+- allocation does not move in cycle ``F``;
 - no bundle transfers in cycle ``F``.
 
 An op that appeared on its issue port in cycle ``F`` or earlier is not killed
@@ -445,7 +458,12 @@ Queue registers
 
 Queue ``q`` has its registers at ``0x100 + 0x20*q``. All are read-only. The
 counters are 32 bits wide, saturate at all ones, and are cleared by a core
-reset or by ``CTRL.counter_clear``.
+reset or by ``CTRL.counter_clear``. A counter counts an event at the end of the
+cycle after the one in which the event shows: the cycle in which the op is on
+its issue port, the stall cycle, or the first cycle after a close has started,
+a bank has opened or a close has been abandoned. A ``counter_clear`` served at
+the edge that ends cycle ``S`` clears every counter at the next edge, so the
+counters then hold only the events that show from cycle ``S+1`` on.
 
 ======  ============  ==================================================================
 offset  name          meaning
@@ -495,17 +513,17 @@ acknowledge falls                         third or fourth ``clk`` edge after the
                                           raises ``ready``
 next access taken                         third or fourth ``s_axi_aclk`` edge after the
                                           acknowledge falls, once the response has been
-                                          taken
+                                          taken, and no earlier than the edge after the
+                                          one that takes the response
 ========================================  ==================================================
 
 With the core out of reset the handshake of an access therefore comes at
-most 4 ``Tc`` + 5 ``Ta`` after it is taken. The response is always OKAY. A write takes effect
-at the ``clk`` edge at which it is served, before its handshake, and a read
-returns the value in the core domain at that edge. A read of a counter
-returns the value that the counter held at the serve edge, which falls after
-the ``s_axi_aclk`` edge that takes the read and before its address
-handshake. If a core reset comes between the take and the serve, the value is
-one after the reset, counted from zero.
+most 4 ``Tc`` + 5 ``Ta`` after it is taken. The response is always OKAY. A
+write takes effect at the ``clk`` edge at which it is served, and a read
+returns the value that the register held in the cycle that ends at that edge.
+The serve edge falls after the ``s_axi_aclk`` edge that takes the access and
+before its handshake. If a core reset comes between the take and the serve, a
+read returns a value after the reset, with counters counted from zero.
 
 Releases 1.0 and 1.1 and the 1.0 GHz grade of 1.2 order the two the other way.
 They raise ``ready`` one cycle after they see the valid inputs, complete the
@@ -563,12 +581,12 @@ reset                           effect
 ``rst_n`` alone                 Clears every entry, the dispatch buffer, the pipeline,
                                 the history and every counter, opens all four banks,
                                 and returns the registers to their reset values.
-                                ``disp_ready`` falls at once and rises again once the
-                                core domain has left reset. Every ``issK_valid`` and
-                                ``wake_valid`` bit is low from the first ``clk`` edge
-                                after ``rst_n`` falls until the core leaves reset. The
-                                AXI side keeps running. An access that it has taken
-                                and the register file has not yet served waits, with
+                                ``disp_ready`` falls and rises again as `Dispatch`_
+                                gives. Every ``issK_valid`` and ``wake_valid`` bit is
+                                low from the first ``clk`` edge after ``rst_n`` falls
+                                until the core leaves reset. The AXI side keeps
+                                running. An access that it has taken and the
+                                register file has not yet served waits, with
                                 ``ready`` low, and is served once after the core
                                 leaves reset. An access offered while the AXI side
                                 sees the core in reset is not taken until it sees the
@@ -608,6 +626,17 @@ of reset, and is then taken and served within the bound of the next section.
 At power-up both resets must be asserted, and ``rst_n`` must be held until
 both clocks have run for 4 ``s_axi_aclk`` cycles, so that the AXI side sees
 the core in reset and withdraws the request that its flops power up with.
+
+``s_axi_aresetn`` must not fall from 2 ``Tc`` - ``Ta`` after ``rst_n`` rises
+until the later of 6 ``Tc`` + 3 ``Ta`` after ``rst_n`` rises and 6 ``Tc`` + 7
+``Ta`` after it falls. An AXI reset that begins in this window can let the core
+serve an access that the AXI side has withdrawn, and the next access can then
+be answered without being served. The end counts each clock edge at its latest,
+as the bounds in `Core reset at the register port`_ do, and the start counts
+it at its earliest, so the window opens before ``rst_n`` rises where ``Ta`` is
+longer than 2 ``Tc``. At 1.111 ns and 2.222 ns the window runs from the rise of
+``rst_n`` to 13.3 ns after it, and after a one-cycle pulse from 1.1 ns to
+22.2 ns after ``rst_n`` falls.
 
 Core reset at the register port
 -------------------------------
@@ -668,9 +697,13 @@ core domain leaves reset                third or fourth ``clk`` edge after ``rst
                                         rises, after the AXI reset ends, or after the
                                         edge that withdraws a request that no transfer
                                         owns, whichever is latest
+``reset_grant`` falls (1.3)             at the first ``s_axi_aclk`` edge of an AXI
+                                        reset, at the next edge after ``core_in_reset``
+                                        falls, and while a request that no transfer owns
+                                        is up
 returned copy rises                     second or third ``clk`` edge after the answer
-                                        rises, or the second ``clk`` edge after the core
-                                        leaves reset if that is later
+                                        rises, or the ``clk`` edge after the one at which
+                                        the core leaves reset, if that is later
 flag falls                              next ``clk`` edge after the returned copy rises
 waiting access served                   next ``clk`` edge after the flag falls
 ``core_in_reset`` falls                 second or third ``s_axi_aclk`` edge after the
@@ -683,8 +716,7 @@ for the register port. With ``Tc`` and ``Ta`` the two clock periods and no AXI
 reset in the way, the handshake of a waiting access comes within these bounds.
 
 ======================================  ======================  ======================
-access                                  after ``rst_n`` rises   after a one-cycle
-                                                                ``rst_n`` pulse falls
+access                                  after ``rst_n`` rises   after ``rst_n`` falls
 ======================================  ======================  ======================
 taken before the AXI side saw the       8 ``Tc`` + 5 ``Ta``     7 ``Tc`` + 9 ``Ta``
 core reset
@@ -692,10 +724,11 @@ offered while the AXI side sees the     11 ``Tc`` + 9 ``Ta``    10 ``Tc`` + 13 `
 core in reset
 ======================================  ======================  ======================
 
-At 1.111 ns and 2.222 ns these are 20.0 ns and 32.2 ns after ``rst_n`` rises,
-and 27.8 ns and 40.0 ns after a one-cycle pulse falls.
+For any core reset the handshake comes by the later of the two bounds. At
+1.111 ns and 2.222 ns these are 20.0 ns and 32.2 ns after ``rst_n`` rises, and
+27.8 ns and 40.0 ns after it falls.
 
-Three edges remain, and all three are listed as open.
+Two edges remain open.
 
 * The acknowledge and the read data register sample the asynchronous core
   reset through different paths. If ``rst_n`` falls within the window of the
@@ -703,13 +736,6 @@ Three edges remain, and all three are listed as open.
   plus the setup and hold time of their flops, the two can resolve
   differently, and that read can return the value of the previous read with an
   OKAY response. This can happen once per core reset.
-* An AXI reset that begins after the AXI side has granted the core's release
-  and before it sees the core out of reset, while an access waits, withdraws
-  that access although the core may still serve it. A write then takes effect
-  whole or not at all, and the acknowledge of the withdrawn access can arrive
-  after the AXI side has taken the next access, which is then answered without
-  being served. The window is at most 2 ``Tc`` + 3 ``Ta`` (8.9 ns) once per core
-  reset.
 * An AXI reset that falls within the setup and hold window of the
   ``s_axi_aclk`` edge that takes a write can let the request rise while some
   holding register bits keep the previous access's values, and the core then
