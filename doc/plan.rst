@@ -192,8 +192,9 @@ the source tags pass through the entry's write multiplexer, so the entry's own
 comparators check them against the live buses in that cycle.
 
 **Flush.** A flush empties the whole block, not only the entries. It clears
-the dispatch buffer, the steer stage and the history, kills the read and issue
-stages, and cancels a booked multiply broadcast. Without this a multiply
+the dispatch buffer and the steer stage, leaves the port broadcasts of the
+flush cycle out of the history, kills the read and issue stages, and cancels a
+booked multiply broadcast. Without this a multiply
 granted just before the flush would broadcast a tag that rename has already
 given to a new producer. The cycle rules are in *Issue queue interface*,
 section Flush.
@@ -309,23 +310,28 @@ Both resets leave the handshake in a consistent state.
 
 - On an AXI reset the AXI side drops its ready and valid outputs at once, but a
   request that is already high is held until the synchronized acknowledge is
-  high, and then dropped. A new transfer waits until the acknowledge has been seen low. A
-  write in flight is done whole, with its own address and data, or not at all.
+  high, and then dropped. A request that no transfer owns is withdrawn while
+  the AXI side sees the core in reset. A new transfer waits until the
+  acknowledge has been seen low. A write in flight is done whole, with its own
+  address and data, or not at all.
 - The AXI side sees the core reset through a flag in the core domain and a
-  two-flop synchronizer on ``aclk``. While the AXI side sees it, it raises no
-  ready output, clears its request, and answers a waiting transfer with SLVERR.
-  A transfer accepted just before the core reset is seen is answered with
-  SLVERR or done after the core leaves reset.
-- In release 1.0 (the frozen and kit-update databases) the flag stays set for
-  eight core cycles after the core reset (about four ``aclk`` periods). Because
-  that stretch is counted in core cycles (8.9 ns), a short ``rst_n`` pulse is
-  seen only for an ``aclk`` period of up to about 4.4 ns, which lets the
-  synchronizer sample the flag on two edges.
-- In release 1.1 (the reset ECO database) the flag is held until the AXI
-  side's copy of it has come back through a two-flop synchronizer on ``clk``,
-  which the core reset clears. The AXI side then sees every core reset at every
-  ``aclk`` period from 2.222 ns up, and the core side never waits on ``aclk``
-  for anything but register accesses. The last request level is held high
+  two-flop synchronizer on ``aclk``. From release 1.3 it raises ``ready`` only
+  after the register file has served the access, so a core reset only delays
+  an access and no transfer is answered SLVERR.
+- In release 1.0 (the frozen and kit-update databases) the AXI side completes
+  the handshake before it passes the access on. While it sees the core reset
+  it raises no ready output, clears its request, and answers a waiting transfer
+  with SLVERR. A transfer accepted just before the core reset is seen is
+  answered with SLVERR or done after the core leaves reset. The flag stays set
+  for eight core cycles after the core reset (about four ``aclk`` periods).
+  Because that stretch is counted in core cycles (8.9 ns), a short ``rst_n``
+  pulse is seen only for an ``aclk`` period of up to about 4.4 ns, which lets
+  the synchronizer sample the flag on two edges.
+- In release 1.1 (the reset ECO database) the AXI side answers as in 1.0, and
+  the flag is held until the AXI side's copy of it has come back through a
+  two-flop synchronizer on ``clk``, which the core reset clears. The AXI side
+  then sees every core reset at every ``aclk`` period from 2.222 ns up, and the
+  core side never waits on ``aclk`` for anything but register accesses. The last request level is held high
   while the flag is set, so a request raised before the AXI side saw the flag
   is never served.
 
