@@ -117,10 +117,10 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer of their own domain, so the logic leaves reset two or
 three cycles of its own clock after the pin rises. Each clock must run for the
-release to take effect. The resets are independent, and the top can release
-them in either order. The block holds ``disp_ready`` and the AXI ready outputs
-low until the logic behind them has left reset, so a request offered early
-waits rather than being lost.
+release to take effect. The top can release the two resets in either order.
+The block holds ``disp_ready`` and the AXI ready outputs low until the logic
+behind them has left reset, so a request offered early waits rather than being
+lost.
 
 How long ``rst_n`` must be held depends on the database:
 
@@ -150,14 +150,25 @@ answered SLVERR. The AXI side raises ``s_axi_awready``, ``s_axi_wready`` or
 master that offers an access while the core is in reset simply waits with its
 valid held, for as long as ``rst_n`` is held low. A bus whose interconnect
 times out waiting for ``ready`` must allow for the longest core reset that the
-top applies plus the bound after ``rst_n`` rises, which is 11 ``Tc`` + 9
-``Ta`` (32.2 ns at 900 MHz and 450 MHz, 31.0 ns with the 1.0 GHz grade), and
-after a one-cycle pulse 10 ``Tc`` + 13 ``Ta`` (40.0 ns and 38.9 ns). With the
-core out of reset the handshake comes at most 4 ``Tc`` + 5 ``Ta`` after the
-access is taken (15.6 ns and 15.1 ns), and the response is always OKAY. A read returns the register's
-value at the ``clk`` edge that serves it, before the address handshake. The
-three edges that stay open are listed in the interface document, section
-"Core reset at the register port".
+top applies. For any core reset the handshake comes by the later of
+11 ``Tc`` + 9 ``Ta`` after ``rst_n`` rises (32.2 ns at 900 MHz and 450 MHz,
+31.0 ns with the 1.0 GHz grade) and 10 ``Tc`` + 13 ``Ta`` after it falls
+(40.0 ns and 38.9 ns). With the core out of reset the handshake comes at most
+4 ``Tc`` + 5 ``Ta`` after the access is taken (15.6 ns and 15.1 ns), and the
+response is always OKAY. A read returns the value that the register held in
+the cycle that ends at the ``clk`` edge that serves it, before the address
+handshake. The two edges that stay open are
+listed in the interface document, section "Core reset at the register port".
+
+In 1.3 ``s_axi_aresetn`` must not fall from 2 ``Tc`` - ``Ta`` after ``rst_n``
+rises until the later of 6 ``Tc`` + 3 ``Ta`` after ``rst_n`` rises and
+6 ``Tc`` + 7 ``Ta`` after it falls. An AXI reset that begins while the core leaves reset can
+let the core serve an access that the register port has withdrawn, and the
+next access can then be answered without being served. At 900 MHz and 450 MHz
+the window runs from the rise of ``rst_n`` to 13.3 ns after it, and with the
+1.0 GHz grade from 0.2 ns before the rise to 12.7 ns after it. After a
+one-cycle pulse it runs from 1.1 ns to 22.2 ns after ``rst_n`` falls (0.8 ns
+to 21.6 ns with the grade).
 
 ``test_mode`` must be tied low in the product. It bypasses both reset
 synchronizers for the tester.
