@@ -69,24 +69,28 @@ Result
 Sign-off figures on parasitics extracted afresh, setup at the slow corner (SS)
 and hold at the fast corner (FF). route-3 to route-5 are on netlists that
 synthesis gave again after later commits to the constraints and the RTL.
+route-5's slack comes from the sign-off run signoff-1 on its layout, and its
+cell area is its placed area of 7,840 um2 less the 87 um2 of taps and 817 um2
+of macros.
 
 =======================  =========  =========  =========  =========  =========
 figure                   route-1    route-2    route-3    route-4    route-5
 =======================  =========  =========  =========  =========  =========
-setup slack (ps)         +25.4      +55.2      +35.7      +49.7      ROUTE5S
-hold slack (ps)          +11.6      +8.2       +10.4      +10.1      ROUTE5H
+setup slack (ps)         +25.4      +55.2      +35.7      +49.7      +33.8
+hold slack (ps)          +11.6      +8.2       +10.4      +10.1      +10.4
 SE pins over slew limit  1,404      0          0          0          0
 ports on logic           113        1          0          0          0
 router violations        0          0          0          0          0
-cell area (um2)          7,013      6,949      6,990      6,858      ROUTE5A
-clock check              timed out  not run    passed     not run    ROUTE5C
+cell area (um2)          7,013      6,949      6,990      6,858      6,936
+clock check              timed out  not run    passed     not run    stopped
 =======================  =========  =========  =========  =========  =========
 
 The clock check of route-3 read a mean insertion of 260.6 ps at SS, 23.0 ps of
 skew over all clk registers, port registers at most 8.3 ps from the mean
 (the bar is 55.5 ps) and 29.7 ps of clock slew at TT (the bar is 60 ps).
 
-ROUTE5CLOCKS
+The clock check on route-5's layout, in signoff-1, was stopped with the
+constraint audit when the session ended, so it gave no figures.
 
 The GDS of route-3 also passed the sign-off's LVS, and its DRC found no marker
 beyond the rules that stock blocks break (26,807 markers in 12 such rules, on
