@@ -72,11 +72,19 @@ foreach line [split [read $record] "\n"] {
 }
 close $record
 
-# The register file's last request level goes, and the acknowledge takes its place in the serve
-# logic, so its output takes over every load of the last request level's.
+# Where the register file's last request level goes, the acknowledge takes its place in the
+# serve logic, so its output takes over every load of the last request level's.
 set request_last [lsearch -inline -glob $removed {u_registers.req_last$*}]
-if {$request_last eq ""} {
-  error "patch: synthesis kept the last request level"
+
+# New cells and nets take the prefix of their patch, so that a later patch on the same database
+# makes no name twice, and the change records name the patch's cause.
+set prefix eco_port
+set cause "port handshake"
+if {[info exists ::env(PORT_PREFIX)] && $::env(PORT_PREFIX) ne ""} {
+  set prefix $::env(PORT_PREFIX)
+}
+if {[info exists ::env(PORT_CAUSE)] && $::env(PORT_CAUSE) ne ""} {
+  set cause $::env(PORT_CAUSE)
 }
 
 # Cones of the patched netlist
@@ -107,16 +115,18 @@ dict for {released patched} $renamed {
 }
 
 # Serve logic on the acknowledge
-set last [find_inst $request_last]
-set ack_output [pin_net [find_inst {u_registers.ack$_DFFE_PP_}] QN]
-set last_output [pin_net $last QN]
-set moved 0
-foreach iterm [functional_loads $last_output] {
-  $iterm disconnect
-  $iterm connect $ack_output
-  incr moved
+if {$request_last ne ""} {
+  set last [find_inst $request_last]
+  set ack_output [pin_net [find_inst {u_registers.ack$_DFFE_PP_}] QN]
+  set last_output [pin_net $last QN]
+  set moved 0
+  foreach iterm [functional_loads $last_output] {
+    $iterm disconnect
+    $iterm connect $ack_output
+    incr moved
+  }
+  puts "patch: $moved loads of the last request level moved to the acknowledge"
 }
-puts "patch: $moved loads of the last request level moved to the acknowledge"
 
 # Added registers
 # Each takes the site, clock, scan enable and place in the scan chain of a removed register of
@@ -241,7 +251,7 @@ proc leaf_net {net} {
 
 set new_nets [dict create]
 proc eco_net {net} {
-  global leaves new_nets aliases
+  global leaves new_nets aliases prefix
   if {[dict exists $aliases $net]} {
     return [dict get $aliases $net]
   }
@@ -250,7 +260,7 @@ proc eco_net {net} {
   }
   if {![dict exists $new_nets $net]} {
     regsub -all {[^A-Za-z0-9_]} $net _ suffix
-    set created [odb::dbNet_create [ord::get_db_block] eco_port_net$suffix]
+    set created [odb::dbNet_create [ord::get_db_block] ${prefix}_net$suffix]
     if {$created eq "NULL"} {
       error "patch: cannot create the net for $net"
     }
@@ -299,7 +309,7 @@ foreach cell $cells {
     if {[dict exists $aliases [string range $output 2 end]]} continue
   }
   regsub -all {[^A-Za-z0-9_]} $name _ suffix
-  set inst [odb::dbInst_create $block [$db findMaster $master] eco_port$suffix]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $prefix$suffix]
   if {$inst eq "NULL"} {
     error "patch: cannot create $name of $master"
   }
@@ -315,6 +325,11 @@ foreach pin $endpoint_pins {
 }
 foreach buffer $untouched {
   $buffer setDoNotTouch 1
+}
+
+# Hand edits of a later patch, where its cones leave logic that they do not replace
+if {[info exists ::env(PORT_EXTRA_EDIT)] && $::env(PORT_EXTRA_EDIT) ne ""} {
+  source $::env(PORT_EXTRA_EDIT)
 }
 
 # Starting places
@@ -382,6 +397,6 @@ global_connect
 # Legalization
 # The new cells go to free sites, and every other cell is locked.
 legalize_changed [unchanged_cells $before]
-note_changes $before [cell_snapshot] "port handshake"
+note_changes $before [cell_snapshot] $cause
 
 finish_patch

@@ -60,31 +60,33 @@ PORT_CONE_ARGS := --flops 'u_axi.*' --skip-flops 'u_axi.u_ack_sync.*' --flops u_
 PORT_LEFS := $(addprefix --lef ,$(KIT_LEFS))
 
 # ECO stages
-# $(call port_eco_rules,DIR,START_DB,BASE_SYNTH_DIR,SYNTH_DIR,SYNTH_TARGET,ENV) writes the stages
-# of one database. They follow the reset ECO's: patch, repair, routing of the nets taken up,
-# final database and GDS.
+# $(call port_eco_rules,DIR,START_DB,BASE_SYNTH_DIR,SYNTH_DIR,SYNTH_TARGET,ENV,CONE_ARGS,EDIT,PREFIX,CAUSE)
+# writes the stages of one database, with the cones that the variable named CONE_ARGS asks for,
+# the hand edits of the script EDIT, if any, and, if given, new names that begin with PREFIX and
+# change records that give CAUSE. They follow the reset ECO's: patch, repair, routing of the nets
+# taken up, final database and GDS.
 define port_eco_rules
 $(1)/difference.tsv: $(5) $(3)/registers.tsv eco/reset/difference.py
-	$$(PYTHON) eco/reset/difference.py --before $(3)/registers.tsv --after $(4)/registers.tsv > $$@.part \
+	$$(PYTHON) eco/reset/difference.py --before $(3)/registers.tsv --after $(4)/registers.tsv $$(DIFFERENCE_ARGS) > $$@.part \
 		|| { cat $$@.part; rm -f $$@.part; exit 1; }
 	cmp -s $$@.part $$@ && rm $$@.part || mv $$@.part $$@
 	cat $$@
 
 $(1)/cones.tsv: $(5) eco/port_reset/cones.py
 	$$(PYTHON) eco/port_reset/cones.py --netlist $(4)/issue_queue.v --registers $(4)/registers.tsv $$(PORT_LEFS) \
-		$$(PORT_CONE_ARGS) --out $$@.part
+		$$($(7)) --out $$@.part
 	cmp -s $$@.part $$@ && rm $$@.part || mv $$@.part $$@
 
 $(1)/0_start.odb: $(2)
 	mkdir -p $(1)
 	cp $$< $$@
 
-$(1)/1_patch.stamp: $(1)/0_start.odb $(1)/difference.tsv $(1)/cones.tsv eco/port_reset/patch.tcl $$(RESET_COMMON) FORCE
+$(1)/1_patch.stamp: $(1)/0_start.odb $(1)/difference.tsv $(1)/cones.tsv eco/port_reset/patch.tcl $(8) $$(RESET_COMMON) FORCE
 	$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(1)/1_patch.odb $(1)/1_patch_changes.tsv $(1)/1_patch_nets.txt &: $(1)/1_patch.stamp
 	$(6) PORT_START_DB=$(1)/0_start.odb PORT_DIFFERENCE=$(1)/difference.tsv PORT_CONES=$(1)/cones.tsv \
-		ECO_DIR=$(1) $$(call run_layout,eco/port_reset/patch.tcl,$(1)/1_patch.log)
+		PORT_EXTRA_EDIT=$(8) PORT_PREFIX=$(9) PORT_CAUSE="$(10)" ECO_DIR=$(1) $$(call run_layout,eco/port_reset/patch.tcl,$(1)/1_patch.log)
 
 $(1)/2_repair.stamp: $(1)/1_patch.odb eco/port_reset/repair.tcl $$(RESET_COMMON) $$(SCALED_RULES) FORCE
 	$$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -120,8 +122,8 @@ endef
 PORT_STAGE_ENV := UPDATED_KIT=$(ECO_KIT)
 GRADE_PORT_STAGE_ENV := $(GRADE_ENV)
 
-$(eval $(call port_eco_rules,$(PORT_DIR),$(RESET_ECO_DIR)/6_final.odb,$(RESET_SYNTH_DIR),$(PORT_SYNTH_DIR),port_reset_synth,$(PORT_STAGE_ENV)))
-$(eval $(call port_eco_rules,$(GRADE_PORT_DIR),$(GRADE_LAYOUT_DIR)/6_final.odb,$(GRADE_SYNTH_DIR),$(GRADE_PORT_SYNTH_DIR),grade_port_reset_synth,$(GRADE_PORT_STAGE_ENV)))
+$(eval $(call port_eco_rules,$(PORT_DIR),$(RESET_ECO_DIR)/6_final.odb,$(RESET_SYNTH_DIR),$(PORT_SYNTH_DIR),port_reset_synth,$(PORT_STAGE_ENV),PORT_CONE_ARGS))
+$(eval $(call port_eco_rules,$(GRADE_PORT_DIR),$(GRADE_LAYOUT_DIR)/6_final.odb,$(GRADE_SYNTH_DIR),$(GRADE_PORT_SYNTH_DIR),grade_port_reset_synth,$(GRADE_PORT_STAGE_ENV),PORT_CONE_ARGS))
 
 .PHONY: port_reset_eco grade_port_reset_eco
 port_reset_eco: $(PORT_DIR)/6_final.gds $(PORT_DIR)/timing/timing_slow.log $(PORT_DIR)/timing/timing_fast.log

@@ -27,6 +27,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, help="register record of the released RTL")
     parser.add_argument("--after", required=True, help="register record of the patched RTL")
+    parser.add_argument("--same-registers", action="store_true",
+                        help="the patch changes logic alone, so the records must keep the same registers")
     args = parser.parse_args()
 
     before = kept_registers(args.before)
@@ -39,7 +41,9 @@ def main():
     for source in sorted(set(before) & set(after)):
         if before[source] != after[source]:
             rows.append(("renamed", before[source], after[source]))
-    if not rows:
+    if args.same_registers and rows:
+        sys.exit(f"the patch should keep every register, but synthesis made {len(rows)} changes: {rows[:5]}")
+    if not rows and not args.same_registers:
         sys.exit("the two records keep the same registers under the same names")
 
     print("# change\treleased instance\tpatched instance")
