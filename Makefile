@@ -169,12 +169,12 @@ vt_share_fails: scripts/vt_share.py tests/cases/vt_share_over.v
 # and Vt checks.
 ci_flow: place check_floorplan $(LAYOUT_DIR)/vt_share.txt
 
-# Sign-off of release 1.3
-# The six databases are built first: the frozen design, the kit-update ECO, the reset ECO, the
-# 1.0 GHz grade, and the port-reset ECO on the reset ECO's database and on the grade's. The
-# four released ones must rebuild with the DEF of their release, whose MD5 sums
-# runs/released.md5 holds, so that their release-1.2 sign-off stands for them. Only the two
-# port-reset configurations then go to the sign-off command, side by side at SIGNOFF_JOBS jobs
+# Sign-off of release 1.4
+# The eight databases are built first: the frozen design, the kit-update ECO, the reset ECO, the
+# 1.0 GHz grade, the port-reset ECO on the reset ECO's database and on the grade's, and the edge
+# ECO on each port-reset database. The six released ones must rebuild with the DEF of their
+# release, whose MD5 sums runs/released.md5 holds, so that the sign-off of their release stands
+# for them. Only the two edge configurations then go to the sign-off command, side by side at SIGNOFF_JOBS jobs
 # each, while their own checks run in turn on CHECK_THREADS threads, 15 cores together. Memory
 # sets the number of slots: a run holds about 5 GB itself, and its routing check starts a
 # router of up to 7.3 GB, so four side by side overran the 47 GB of this machine (run
@@ -185,14 +185,14 @@ SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 3
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := issue_queue_1ghz_port_reset_eco issue_queue_port_reset_eco
-SIGNOFF_OWN_CHECKS := port_reset_eco_own_checks grade_port_reset_eco_own_checks
+SIGNOFF_CONFIGS := issue_queue_1ghz_port_edge_eco issue_queue_port_edge_eco
+SIGNOFF_OWN_CHECKS := port_edge_eco_own_checks grade_port_edge_eco_own_checks
 
 # Every configuration, the longest first, outside the release
-SIGNOFF_ALL_CONFIGS := issue_queue_1ghz issue_queue_1ghz_port_reset_eco issue_queue_reset_eco \
-	issue_queue_port_reset_eco issue_queue_eco issue_queue
-SIGNOFF_ALL_OWN_CHECKS := grade_own_checks grade_port_reset_eco_own_checks reset_eco_own_checks \
-	port_reset_eco_own_checks eco_own_checks own_checks
+SIGNOFF_ALL_CONFIGS := issue_queue_1ghz issue_queue_1ghz_port_edge_eco issue_queue_1ghz_port_reset_eco \
+	issue_queue_reset_eco issue_queue_port_edge_eco issue_queue_port_reset_eco issue_queue_eco issue_queue
+SIGNOFF_ALL_OWN_CHECKS := grade_own_checks grade_port_edge_eco_own_checks grade_port_reset_eco_own_checks \
+	reset_eco_own_checks port_edge_eco_own_checks port_reset_eco_own_checks eco_own_checks own_checks
 
 .PHONY: signoff_databases signoff_all signoff_frozen signoff_eco eco_own_checks released_md5 released_md5_fails
 
@@ -200,6 +200,8 @@ signoff_databases: synth layout eco reset_eco
 	$(MAKE) --no-print-directory grade_1ghz
 	$(MAKE) --no-print-directory port_reset_eco
 	$(MAKE) --no-print-directory grade_port_reset_eco
+	$(MAKE) --no-print-directory port_edge_eco
+	$(MAKE) --no-print-directory grade_port_edge_eco
 
 # $(call signoff_runs,CONFIGS,CHECKS) runs the sign-off command on CONFIGS, SIGNOFF_SLOTS at a
 # time in the order given, and the CHECKS targets in turn beside them, then prints each run's
@@ -487,3 +489,6 @@ include grade/grade.mk
 
 # The register port's order of service and handshake, on both speed bins
 include eco/port_reset/port_reset_eco.mk
+
+# The register port's edges under an asynchronous reset, on both 1.3 databases
+include eco/port_edge/port_edge_eco.mk
