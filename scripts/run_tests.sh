@@ -35,8 +35,8 @@ coverage_jobs=2
 mutant_jobs=$((cores - threads - bench_jobs - coverage_jobs))
 [ "$mutant_jobs" -ge 1 ] || mutant_jobs=1
 
-# The reset ECO's patched copies, which the flow and bench lanes both read, made once first
-step reset_sources make reset_sources
+# The patched copies of the reset, port-reset and edge ECOs, which several lanes read, made once first
+step reset_sources make reset_sources port_edge_sources
 
 # Specification limits, design description and testbench on the RTL
 # They read no built file: the netlist and layout folders point at an empty one, so that
@@ -92,13 +92,24 @@ step signoff_mutants function_run "$mutant_jobs" mutants mutants &
     step port_reset_unit make port_reset_unit port_reset_unit_fails TOOL_THREADS=2
 ) &
 
+# Edge ECO lane
+(
+    # The 1.4 bench runs on its patched copy and on the 1.3 RTL, where each must fail, and the
+    # earlier runs on the 1.4 copy
+    step port_edge_bench make port_edge_bench port_edge_bench_1_3 port_edge_bench_kept TOOL_THREADS=2
+
+    # The unit bench of the register file and the AXI side, on 1.4 and on the RTL where each of
+    # its races must fail, and the reset edges in gates with delays, on 1.4 and on 1.3
+    step port_edge_unit make port_edge_race port_edge_unit port_edge_unit_1_3 TOOL_THREADS=2
+) &
+
 wait
 
 # Summary
 # A step with no status file did not run to its end, and counts as failed.
 order=(reset_sources flow signoff_early equivalence floorplan_check_fails grade_place signoff_early_1ghz
     vt_share_fails released_md5_fails reset_bench reset_bench_1_0 reset_request_race port_reset_bench
-    port_reset_unit signoff_bench signoff_coverage signoff_mutants)
+    port_reset_unit port_edge_bench port_edge_unit signoff_bench signoff_coverage signoff_mutants)
 passed=0
 failed=0
 failures=()

@@ -1,0 +1,3 @@
+rtl/clock_gate.sv
+rtl/sync_bit.sv
+rtl/axi_slave.sv
