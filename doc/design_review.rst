@@ -313,8 +313,8 @@ or list the edge that stays open.
        own reset and holds no request that it may still withdraw. A request
        is withdrawn only while no transfer owns it. An AXI reset that begins
        after the grant and before the AXI side sees the core leave reset
-       still leaves a window of 2 ``Tc`` + 3 ``Ta``, which the interface
-       lists as open.
+       still leaves a window, in which *Issue queue interface*, section
+       Resets, forbids the top to begin an AXI reset.
      - bench run ``port_axi_reset`` at 2.222, 20 and 5 ns, which puts AXI
        resets around the core reset's release with accesses in the core, and
        the unit bench ``port_race`` (``make port_reset_unit``)
@@ -355,9 +355,13 @@ or list the edge that stays open.
        paths, so the window in which a read can return the previous read's
        value is their skew plus both setup and hold windows, not one flop's.
      - medium
-     - Not removed: it would rebuild the serve logic of every register in
-       both routed databases. The interface lists the edge with its window.
-     - none, since a zero-delay simulation cannot show it; open
+     - Left in 1.3. From 1.4 the read data register and its clock gate load
+       on the synchronized request, the acknowledge and the write level
+       alone, at every edge that can raise the acknowledge, so the core reset
+       reaches only the acknowledge.
+     - the gate-level unit bench ``reg_file_edge_tb`` with seeded delays, on
+       1.4 (``make port_edge_unit``) and on 1.3, where it must fail (``make
+       port_edge_unit_1_3``)
    * - 6
      - The take term had the AXI reset in it, which is asserted
        asynchronously, so the request and the 49 holding register bits could
@@ -366,10 +370,14 @@ or list the edge that stays open.
        handshake edge.
      - high
      - The take sees the AXI reset through a flop of its own
-       (``areset_last``), so every holding register and the request sample one
-       value.
-     - equivalence of each routed netlist with the 1.3 RTL, which holds the
-       flop; a zero-delay simulation cannot show the window
+       (``areset_last``). That left the window open in 1.3, because the
+       master's own valid, address and data inputs change when its reset
+       acts. From 1.4 the request rises at the edge after the take, from the
+       ``owed`` flop, and only if that edge sees no AXI reset, so a take that
+       the reset disturbed never reaches the core.
+     - the gate-level unit bench ``axi_slave_edge_tb`` with seeded delays, on
+       1.4 and on 1.3, where it must fail, and the bench checks of an AXI
+       reset at the take edge and the next (``make port_edge_bench``)
    * - 7
      - Wording: the take row left out the AXI reset, the row of the next take
        gave the edge at which the acknowledge is seen low rather than the

@@ -18,7 +18,9 @@ Views
 database into ``build/views_eco``, with its parasitics extracted on the kit
 update's wire capacitance. The 1.3 databases have theirs from ``make
 views_port_reset_eco`` (900 MHz, ``build/views_port_reset_eco``) and ``make
-views_1ghz_port_reset_eco`` (1.0 GHz grade, ``build/views_1ghz_port_reset_eco``).
+views_1ghz_port_reset_eco`` (1.0 GHz grade, ``build/views_1ghz_port_reset_eco``),
+and the 1.4 databases from ``make views_port_edge_eco`` and ``make
+views_1ghz_port_edge_eco``, into folders of the same names.
 
 =============================  ===============================================
 file                           contents
@@ -139,7 +141,7 @@ database                            ``rst_n`` at the register port
                                     acknowledged it. The top may also stop
                                     ``s_axi_aclk``; only register accesses
                                     then wait.
-1.3 (port-reset ECO, both speeds)   As 1.1. At power-up ``rst_n`` must also be
+1.3 and 1.4 (both speeds)           As 1.1. At power-up ``rst_n`` must also be
                                     held until both clocks have run for four
                                     ``s_axi_aclk`` cycles.
 ==================================  =============================================
@@ -150,17 +152,19 @@ answered SLVERR. The AXI side raises ``s_axi_awready``, ``s_axi_wready`` or
 master that offers an access while the core is in reset simply waits with its
 valid held, for as long as ``rst_n`` is held low. A bus whose interconnect
 times out waiting for ``ready`` must allow for the longest core reset that the
-top applies. For any core reset the handshake comes by the later of
-11 ``Tc`` + 9 ``Ta`` after ``rst_n`` rises (32.2 ns at 900 MHz and 450 MHz,
-31.0 ns with the 1.0 GHz grade) and 10 ``Tc`` + 13 ``Ta`` after it falls
-(40.0 ns and 38.9 ns). With the core out of reset the handshake comes at most
-4 ``Tc`` + 5 ``Ta`` after the access is taken (15.6 ns and 15.1 ns), and the
-response is always OKAY. A read returns the value that the register held in
-the cycle that ends at the ``clk`` edge that serves it, before the address
-handshake. The two edges that stay open are
-listed in the interface document, section "Core reset at the register port".
+top applies. In 1.4, for any core reset the handshake comes by the later of
+11 ``Tc`` + 10 ``Ta`` after ``rst_n`` rises (34.4 ns at 900 MHz and 450 MHz,
+33.2 ns with the 1.0 GHz grade) and 10 ``Tc`` + 14 ``Ta`` after it falls
+(42.2 ns and 41.1 ns). With the core out of reset the handshake comes at most
+4 ``Tc`` + 6 ``Ta`` after the access is taken (17.8 ns and 17.3 ns), and the
+response is always OKAY. 1.3 takes one ``Ta`` less in each of these. A read
+returns the value that the register held in the cycle that ends at the
+``clk`` edge that serves it, before the address handshake, also when ``rst_n``
+falls at that edge. An AXI reset at the edge that takes an access drops it
+whole. 1.3 gets these two edges wrong, as the interface document gives in
+section "Core reset at the register port".
 
-In 1.3 ``s_axi_aresetn`` must not fall from 2 ``Tc`` - ``Ta`` after ``rst_n``
+From 1.3 on ``s_axi_aresetn`` must not fall from 2 ``Tc`` - ``Ta`` after ``rst_n``
 rises until the later of 6 ``Tc`` + 3 ``Ta`` after ``rst_n`` rises and
 6 ``Tc`` + 7 ``Ta`` after it falls. An AXI reset that begins while the core leaves reset can
 let the core serve an access that the register port has withdrawn, and the
@@ -228,7 +232,8 @@ as 1.1, so its abstract drops into the slot that the 1.0 and 1.1 blocks take.
 above, with the grade's constraints (``clk`` at 1.000 ns) in the hand-off SDC
 and its parasitics extracted on the kit update's wire capacitance. Function,
 resets and the register port's cycle rules are those of 1.1, and those of the
-grade's port-reset ECO in 1.3 are those of 1.3.
+grade's port-reset ECO in 1.3 and its edge ECO in 1.4 are those of 1.3 and
+1.4.
 
 What differs for the top:
 

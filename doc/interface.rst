@@ -483,9 +483,9 @@ Register access
 The register file sits in the core clock domain, and the AXI side passes one
 access at a time to it. From release 1.3 on the AXI side serves an access
 before it completes the handshake. It takes an access from the valid inputs
-and the address, data and strobes that the master holds stable, passes it to
-the register file, and raises its ready outputs only once the register file
-has served it. A master must hold ``valid`` until ``ready`` as AXI requires,
+and the address, data and strobes that the master holds stable into holding
+registers, raises the request to the register file at the next edge, and
+raises its ready outputs only once the register file has served it. A master must hold ``valid`` until ``ready`` as AXI requires,
 and simply waits while the access is served. The cycle rules follow, counted
 in edges of ``s_axi_aclk`` (``Ta`` a period) and of ``clk`` (``Tc``). A
 two-flop synchronizer takes one more edge when its first flop resolves late,
@@ -500,9 +500,11 @@ access taken                              first ``s_axi_aclk`` edge at which the
                                           sees ``s_axi_awvalid`` and ``s_axi_wvalid``
                                           both high (a write) or ``s_axi_arvalid`` high
                                           and neither write valid (a read)
-access served in the core domain          third or fourth ``clk`` edge after it is taken, or
-                                          the ``clk`` edge after the core reset flag falls
-                                          if that is later
+request raised                            next ``s_axi_aclk`` edge, if neither that edge
+                                          nor the take edge sees the AXI reset
+access served in the core domain          third or fourth ``clk`` edge after the request
+                                          rises, or the ``clk`` edge after the core reset
+                                          flag falls if that is later
 register file's acknowledge seen          second or third ``s_axi_aclk`` edge after the
                                           serve
 ``s_axi_awready`` and ``s_axi_wready``,   high from the next ``s_axi_aclk`` edge until the
@@ -518,7 +520,7 @@ next access taken                         third or fourth ``s_axi_aclk`` edge af
 ========================================  ==================================================
 
 With the core out of reset the handshake of an access therefore comes at
-most 4 ``Tc`` + 5 ``Ta`` after it is taken. The response is always OKAY. A
+most 4 ``Tc`` + 6 ``Ta`` after it is taken. The response is always OKAY. A
 write takes effect at the ``clk`` edge at which it is served, and a read
 returns the value that the register held in the cycle that ends at that edge.
 The serve edge falls after the ``s_axi_aclk`` edge that takes the access and
@@ -558,6 +560,8 @@ that it reaches 4,096 cycles
 an AXI write and an AXI read offered in one cycle      the write is done first, then the read
 an AXI access and a core reset                         from 1.3 the access waits and is served once;
                                                        see `Core reset at the register port`_
+an AXI access and an AXI reset at the edge that takes  the access is dropped whole and never served; see
+it or the next                                         `Resets`_
 a write to ``CTRL.counter_clear`` and a counter        the counter is cleared; the increment in that cycle
 increment in the same core cycle                       is lost
 a register write and a resize decision in one cycle    the decision uses the old value
@@ -604,11 +608,10 @@ reset                           effect
                                 acknowledge. The queues and registers keep running.
                                 If the AXI side sees a core reset before the access
                                 is served, it withdraws the access instead, as for
-                                both resets below. The take sees the AXI reset
-                                through a flop, one edge late, so an access offered
-                                at the first edge of the AXI reset can still be
-                                taken, and is then served or withdrawn in the same
-                                way, with no response.
+                                both resets below. An access taken at the edge
+                                before the AXI reset or at its first edge, which the
+                                take sees one edge late, is never passed to the core
+                                and is not served, so the AXI reset drops it whole.
 both                            Each domain behaves as above. An access whose
                                 transfer an AXI reset has dropped, and which the core
                                 has not yet served, is withdrawn at the first
@@ -662,7 +665,7 @@ the acknowledge is low. A core reset therefore neither loses the acknowledge
 of a served access nor makes the register file serve it again.
 
 ================================  ===========================================================
-core reset falls                  outcome (1.3)
+core reset falls                  outcome (from 1.3)
 ================================  ===========================================================
 before the access reaches the     The access waits while the flag is set and is served at
 register file                     the ``clk`` edge after the flag falls. A write applies to
@@ -693,11 +696,11 @@ flag rises                              first or second ``clk`` edge after ``rst
                                         flag rises
 core domain leaves reset                third or fourth ``clk`` edge after ``rst_n``
                                         rises
-``reset_grant`` rises (1.3)             next ``s_axi_aclk`` edge after ``core_in_reset``
+``reset_grant`` rises (from 1.3)        next ``s_axi_aclk`` edge after ``core_in_reset``
                                         rises, after the AXI reset ends, or after the
                                         edge that withdraws a request that no transfer
                                         owns, whichever is latest
-``reset_grant`` falls (1.3)             at the first ``s_axi_aclk`` edge of an AXI
+``reset_grant`` falls (from 1.3)        at the first ``s_axi_aclk`` edge of an AXI
                                         reset, at the next edge after ``core_in_reset``
                                         falls, and while a request that no transfer owns
                                         is up
@@ -720,27 +723,22 @@ access                                  after ``rst_n`` rises   after ``rst_n`` 
 ======================================  ======================  ======================
 taken before the AXI side saw the       8 ``Tc`` + 5 ``Ta``     7 ``Tc`` + 9 ``Ta``
 core reset
-offered while the AXI side sees the     11 ``Tc`` + 9 ``Ta``    10 ``Tc`` + 13 ``Ta``
+offered while the AXI side sees the     11 ``Tc`` + 10 ``Ta``   10 ``Tc`` + 14 ``Ta``
 core in reset
 ======================================  ======================  ======================
 
 For any core reset the handshake comes by the later of the two bounds. At
-1.111 ns and 2.222 ns these are 20.0 ns and 32.2 ns after ``rst_n`` rises, and
-27.8 ns and 40.0 ns after it falls.
+1.111 ns and 2.222 ns these are 20.0 ns and 34.4 ns after ``rst_n`` rises, and
+27.8 ns and 42.2 ns after it falls.
 
-Two edges remain open.
-
-* The acknowledge and the read data register sample the asynchronous core
-  reset through different paths. If ``rst_n`` falls within the window of the
-  ``clk`` edge at which a read is served, which is the skew between those paths
-  plus the setup and hold time of their flops, the two can resolve
-  differently, and that read can return the value of the previous read with an
-  OKAY response. This can happen once per core reset.
-* An AXI reset that falls within the setup and hold window of the
-  ``s_axi_aclk`` edge that takes a write can let the request rise while some
-  holding register bits keep the previous access's values, and the core then
-  serves a write of mixed address and data, with no response. Releases 1.0 and
-  1.1 have the same window at their handshake edge.
+Either reset can fall within the setup and hold window of the edge that serves
+or takes an access, and the outcomes above hold there too. The register file
+loads its read data from flops alone at every ``clk`` edge at which a read
+request is up and the acknowledge is low, so a read acknowledged at the edge at
+which the core reset begins returns the value from before it. The request
+rises only at the ``s_axi_aclk`` edge after the take and only out of AXI reset,
+so an AXI reset that disturbs the take finds the request still low and drops
+the access whole.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
@@ -764,6 +762,16 @@ falls the AXI side is idle, once the master has taken any SLVERR response,
 and an access that is waiting is accepted at most 6 ``Tc`` + 8 ``Ta`` after a
 one-cycle ``rst_n`` pulse falls, and at most 7 ``Tc`` + 5 ``Ta`` after
 ``rst_n`` rises from a reset that the AXI side has already seen.
+
+In 1.3 the request rises at the take edge, so the handshake comes at most
+4 ``Tc`` + 5 ``Ta`` after the take and the bounds of the second row are one
+``Ta`` shorter. The read data loads on the serve condition, which takes the
+core reset, so a read served at the ``clk`` edge at which ``rst_n`` falls can
+return the value of the previous read with OKAY. An AXI reset within the
+setup and hold window of the edge that takes a write can let the request rise
+while some holding register bits keep the previous access's values, so the
+core serves a write of mixed address and data. 1.0 and 1.1 have the same
+window at their handshake edge.
 
 In 1.0 the AXI side sees a short ``rst_n`` pulse only while ``s_axi_aclk`` is
 at most about 4.4 ns, since the synchronizer must sample the flag on two edges

@@ -297,9 +297,14 @@ the resize controllers and counters reach it without a crossing. The AXI side
 runs the protocol and passes one access at a time to the core through a
 four-phase handshake. Request and acknowledge are levels, each through a
 two-flop synchronizer, and the address, data and strobes stay in holding
-registers while the request is high. The holding registers have no reset, so
-no reset in mid-handshake can turn an access into a write of zeros or of mixed
-bits. A write and a read offered in one cycle are served write first.
+registers while the request is high. The holding registers have no reset, and
+from release 1.4 the request rises at the ``aclk`` edge after they take an
+access and only if that edge sees no AXI reset, so no reset in mid-handshake
+can turn an access into a write of zeros or of mixed bits. From 1.4 the
+register file also loads its read data from flops alone, at every edge at
+which a read request is up and the acknowledge is low, so a core reset at the
+edge that serves a read cannot leave the previous read's data. A write and a
+read offered in one cycle are served write first.
 
 The registers hold a control word (resize enable, a forced bank count and a
 counter clear), the decision period, the downsize, upsize and ratio thresholds,
