@@ -67,4 +67,7 @@ run_layout = $(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail
 # model, and netlists take the kit's cell models without timing.
 run_check = $(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 simulate = $(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
+# One unit in generic gates for the reset edge benches, as $(call unit_gates,TOP,SOURCE,LIST,NETLIST,LOG)
+unit_gates = $(GATESYN) tools/unit_gates.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+
 simulate_netlist = $(POPPY) sim -nospecify --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
