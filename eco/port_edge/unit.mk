@@ -3,10 +3,9 @@
 
 UNIT_DIR := build/port_edge_eco/unit
 UNIT_FILES := eco/port_edge/unit
-UNIT_SEEDS := 1 2 3 4 5 6 7 8
+UNIT_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 UNIT_DELAY_PS := 3 30
 UNIT_NAMES := reg_file axi_slave
-YOSYS ?= yosys
 
 # Sources by release
 UNIT_SOURCE_1_4 := $(EDGE_SRC)
@@ -25,16 +24,16 @@ UNIT_REGISTERS_axi_slave := req=1 owed=1 areset_last=1 req_write=1 req_addr=12 r
 
 # Netlists
 # Zero-delay simulation cannot show a reset edge inside the setup and hold window of a
-# clock edge, because there every flop sees one value. We synthesize each unit alone into
-# generic gates, with the kit's clock gates kept as black boxes, and give every gate a
-# transport delay from a seeded generator, so that the reset reaches each flop at its own
-# time. The benches then step the reset across the clock edge in 1 ps steps.
+# clock edge, because there every flop sees one value. Synthesis takes each unit alone to
+# generic gates, stopping before the cells are mapped, with the kit's clock gates kept as
+# cells, and we give every gate a transport delay from a seeded generator, so that the
+# reset reaches each flop at its own time. The benches then step the reset across the clock
+# edge in 1 ps steps.
 # $(call unit_netlist_rules,RELEASE,UNIT)
 define unit_netlist_rules
-$(UNIT_DIR)/$(1)/$(2).v: $(UNIT_SOURCE_$(1))/patched.stamp $(UNIT_FILES)/$(2).f $(UNIT_FILES)/synth.tcl
+$(UNIT_DIR)/$(1)/$(2).v: $(UNIT_SOURCE_$(1))/patched.stamp $(UNIT_FILES)/$(2).f tools/unit_gates.tcl
 	mkdir -p $$(dir $$@)
-	TMPDIR=/tmp UNIT_TOP=$(2) UNIT_SOURCE=$(UNIT_SOURCE_$(1)) UNIT_LIST=$(UNIT_FILES)/$(2).f UNIT_NETLIST=$$@.part \
-		$(YOSYS) -c $(UNIT_FILES)/synth.tcl > $(UNIT_DIR)/$(1)/$(2)_synth.log 2>&1 \
+	$$(call unit_gates,$(2),$(UNIT_SOURCE_$(1)),$(UNIT_FILES)/$(2).f,$$@.part,$(UNIT_DIR)/$(1)/$(2)_synth.log) \
 		|| { tail -20 $(UNIT_DIR)/$(1)/$(2)_synth.log; rm -f $$@.part; exit 1; }
 	mv $$@.part $$@
 

@@ -22,7 +22,7 @@ CELLS = {
 
 INSTANCE = re.compile(r"^(\s*)\\(\$_\w+_)(\s+)(\S+)(.*)$")
 CLOCK_GATE = re.compile(r"^\s*ICGx\w+_ASAP7_75t_R\s")
-FLOP_NAME = re.compile(r"^\\?(.+)_reg(\[\d+\])?$")
+FLOP_NAME = re.compile(r"^\\?(.+?)(\[\d+\])?\$_DFF_P_$")
 
 
 def main():
