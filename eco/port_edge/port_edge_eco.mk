@@ -86,48 +86,7 @@ GRADE_EDGE_OVERRIDES := FINAL_DB=$(GRADE_EDGE_DIR)/6_final.odb FINAL_NETLIST=$(G
 	EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules SYNTH_DIR=$(GRADE_EDGE_SYNTH_DIR) RTL_LIST=$(EDGE_RTL_LIST) \
 	BENCH_FILES="$(EDGE_BENCH_FILES)" POWER_PLUSARGS=+period_ns=1.0 SYNTH_SETTINGS="$(GRADE_SETTINGS) $(BAN_LIST)"
 
-.PHONY: port_edge_eco_checks grade_port_edge_eco_checks port_edge_eco_own_checks grade_port_edge_eco_own_checks
-.PHONY: signoff_port_edge_eco signoff_1ghz_port_edge_eco views_port_edge_eco views_1ghz_port_edge_eco
-
-port_edge_eco_checks:
-	@$(MAKE) --no-print-directory eco_checks ECO_DEF=$(EDGE_DIR)/6_final.def FROZEN_DEF=$(PORT_DIR)/6_final.def \
-		ECO_CHANGES="$(EDGE_DIR)/1_patch_changes.tsv $(EDGE_DIR)/2_repair_changes.tsv" ECO_CHECKS_DIR=$(EDGE_DIR)/checks \
-		ECO_CHANGED_LIMIT=$(EDGE_CHANGED_LIMIT)
-
-grade_port_edge_eco_checks:
-	@$(MAKE) --no-print-directory eco_checks ECO_DEF=$(GRADE_EDGE_DIR)/6_final.def FROZEN_DEF=$(GRADE_PORT_DIR)/6_final.def \
-		ECO_CHANGES="$(GRADE_EDGE_DIR)/1_patch_changes.tsv $(GRADE_EDGE_DIR)/2_repair_changes.tsv" \
-		ECO_CHECKS_DIR=$(GRADE_EDGE_DIR)/checks ECO_CHANGED_LIMIT=$(GRADE_EDGE_CHANGED_LIMIT)
-
-port_edge_eco_own_checks: port_edge_eco
-	@status=0; $(PORT_ENV) $(MAKE) --no-print-directory own_checks $(EDGE_OVERRIDES) CHECKS_DIR=build/checks_port_edge_eco || status=1; \
-		$(MAKE) --no-print-directory port_edge_eco_checks || status=1; \
-		$(PORT_ENV) $(MAKE) --no-print-directory equivalence SYNTH_DIR=$(EDGE_SYNTH_DIR) RTL_LIST=$(EDGE_RTL_LIST) \
-			SYNTH_SETTINGS="$(PORT_SETTINGS) $(BAN_LIST)" EQ_NETLIST=$(EDGE_DIR)/6_final.v EQ_NAME=port_edge_eco \
-			EQ_LAYOUT=1 || status=1; \
-		exit $$status
-
-grade_port_edge_eco_own_checks: grade_port_edge_eco
-	@status=0; $(GRADE_ENV) $(MAKE) --no-print-directory own_checks $(GRADE_EDGE_OVERRIDES) CHECKS_DIR=build/checks_1ghz_port_edge_eco || status=1; \
-		$(MAKE) --no-print-directory grade_port_edge_eco_checks || status=1; \
-		$(GRADE_ENV) $(MAKE) --no-print-directory equivalence SYNTH_DIR=$(GRADE_EDGE_SYNTH_DIR) RTL_LIST=$(EDGE_RTL_LIST) \
-			SYNTH_SETTINGS="$(GRADE_SETTINGS) $(BAN_LIST)" EQ_NETLIST=$(GRADE_EDGE_DIR)/6_final.v EQ_NAME=grade_port_edge_eco \
-			EQ_LAYOUT=1 || status=1; \
-		exit $$status
-
-signoff_port_edge_eco: port_edge_eco
-	status=0; signoff run signoff/issue_queue_port_edge_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) --no-print-directory port_edge_eco_own_checks || status=1; exit $$status
-
-signoff_1ghz_port_edge_eco: grade_port_edge_eco
-	status=0; signoff run signoff/issue_queue_1ghz_port_edge_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) --no-print-directory grade_port_edge_eco_own_checks || status=1; exit $$status
-
-# Hand-off views, each from its own database and with its own constraints
-views_port_edge_eco:
-	$(PORT_ENV) $(MAKE) --no-print-directory views VIEWS_SOURCE=$(EDGE_DIR) VIEWS_DIR=build/views_port_edge_eco
-
-views_1ghz_port_edge_eco:
-	$(GRADE_ENV) $(MAKE) --no-print-directory views VIEWS_SOURCE=$(GRADE_EDGE_DIR) VIEWS_DIR=build/views_1ghz_port_edge_eco
+$(eval $(call port_eco_targets,port_edge_eco,port_edge_eco,$(EDGE_DIR),$(PORT_DIR)/6_final.def,$(PORT_ENV),$(EDGE_SYNTH_DIR),$(EDGE_RTL_LIST),$(PORT_SETTINGS) $(BAN_LIST),EDGE_OVERRIDES,$(EDGE_CHANGED_LIMIT)))
+$(eval $(call port_eco_targets,grade_port_edge_eco,1ghz_port_edge_eco,$(GRADE_EDGE_DIR),$(GRADE_PORT_DIR)/6_final.def,$(GRADE_ENV),$(GRADE_EDGE_SYNTH_DIR),$(EDGE_RTL_LIST),$(GRADE_SETTINGS) $(BAN_LIST),GRADE_EDGE_OVERRIDES,$(GRADE_EDGE_CHANGED_LIMIT)))
 
 -include eco/port_edge/unit.mk

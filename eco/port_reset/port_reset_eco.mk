@@ -167,48 +167,37 @@ GRADE_PORT_OVERRIDES := FINAL_DB=$(GRADE_PORT_DIR)/6_final.odb FINAL_NETLIST=$(G
 	EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules SYNTH_DIR=$(GRADE_PORT_SYNTH_DIR) RTL_LIST=$(PORT_RTL_LIST) \
 	BENCH_FILES="$(PORT_BENCH_FILES)" POWER_PLUSARGS=+period_ns=1.0 SYNTH_SETTINGS="$(GRADE_SETTINGS) $(BAN_LIST)"
 
-.PHONY: port_reset_eco_checks grade_port_reset_eco_checks port_reset_eco_own_checks grade_port_reset_eco_own_checks
-.PHONY: signoff_port_reset_eco signoff_1ghz_port_reset_eco views_port_reset_eco views_1ghz_port_reset_eco
+# $(call port_eco_targets,NAME,CONFIG,DIR,BASE_DEF,ENV,SYNTH_DIR,RTL_LIST,SETTINGS,OVERRIDES,LIMIT)
+# writes the ECO checks, own checks, sign-off and views targets of the database that the make
+# target NAME builds in DIR from BASE_DEF. CONFIG names its sign-off configuration
+# (signoff/issue_queue_CONFIG.toml), its checks and views folders and its sign-off and views
+# targets, and OVERRIDES is the name of the variable with the own checks' settings.
+define port_eco_targets
+.PHONY: $(1)_checks $(1)_own_checks signoff_$(2) views_$(2)
 
-port_reset_eco_checks:
-	@$(MAKE) --no-print-directory eco_checks ECO_DEF=$(PORT_DIR)/6_final.def FROZEN_DEF=$(RESET_ECO_DIR)/6_final.def \
-		ECO_CHANGES="$(PORT_DIR)/1_patch_changes.tsv $(PORT_DIR)/2_repair_changes.tsv" ECO_CHECKS_DIR=$(PORT_DIR)/checks \
-		ECO_CHANGED_LIMIT=$(PORT_CHANGED_LIMIT)
+$(1)_checks:
+	@$$(MAKE) --no-print-directory eco_checks ECO_DEF=$(3)/6_final.def FROZEN_DEF=$(4) \
+		ECO_CHANGES="$(3)/1_patch_changes.tsv $(3)/2_repair_changes.tsv" ECO_CHECKS_DIR=$(3)/checks \
+		ECO_CHANGED_LIMIT=$(10)
 
-grade_port_reset_eco_checks:
-	@$(MAKE) --no-print-directory eco_checks ECO_DEF=$(GRADE_PORT_DIR)/6_final.def FROZEN_DEF=$(GRADE_DEF) \
-		ECO_CHANGES="$(GRADE_PORT_DIR)/1_patch_changes.tsv $(GRADE_PORT_DIR)/2_repair_changes.tsv" \
-		ECO_CHECKS_DIR=$(GRADE_PORT_DIR)/checks ECO_CHANGED_LIMIT=$(GRADE_PORT_CHANGED_LIMIT)
-
-port_reset_eco_own_checks: port_reset_eco
-	@status=0; $(PORT_ENV) $(MAKE) --no-print-directory own_checks $(PORT_OVERRIDES) CHECKS_DIR=build/checks_port_reset_eco || status=1; \
-		$(MAKE) --no-print-directory port_reset_eco_checks || status=1; \
-		$(PORT_ENV) $(MAKE) --no-print-directory equivalence SYNTH_DIR=$(PORT_SYNTH_DIR) RTL_LIST=$(PORT_RTL_LIST) \
-			SYNTH_SETTINGS="$(PORT_SETTINGS) $(BAN_LIST)" EQ_NETLIST=$(PORT_DIR)/6_final.v EQ_NAME=port_reset_eco \
+$(1)_own_checks: $(1)
+	@status=0; $(5) $$(MAKE) --no-print-directory own_checks $$($(9)) CHECKS_DIR=build/checks_$(2) || status=1; \
+		$$(MAKE) --no-print-directory $(1)_checks || status=1; \
+		$(5) $$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(6) RTL_LIST=$(7) \
+			SYNTH_SETTINGS="$(8)" EQ_NETLIST=$(3)/6_final.v EQ_NAME=$(1) \
 			EQ_LAYOUT=1 || status=1; \
-		exit $$status
+		exit $$$$status
 
-grade_port_reset_eco_own_checks: grade_port_reset_eco
-	@status=0; $(GRADE_ENV) $(MAKE) --no-print-directory own_checks $(GRADE_PORT_OVERRIDES) CHECKS_DIR=build/checks_1ghz_port_reset_eco || status=1; \
-		$(MAKE) --no-print-directory grade_port_reset_eco_checks || status=1; \
-		$(GRADE_ENV) $(MAKE) --no-print-directory equivalence SYNTH_DIR=$(GRADE_PORT_SYNTH_DIR) RTL_LIST=$(PORT_RTL_LIST) \
-			SYNTH_SETTINGS="$(GRADE_SETTINGS) $(BAN_LIST)" EQ_NETLIST=$(GRADE_PORT_DIR)/6_final.v EQ_NAME=grade_port_reset_eco \
-			EQ_LAYOUT=1 || status=1; \
-		exit $$status
+signoff_$(2): $(1)
+	status=0; signoff run signoff/issue_queue_$(2).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) || status=1; \
+		$$(MAKE) --no-print-directory $(1)_own_checks || status=1; exit $$$$status
 
-signoff_port_reset_eco: port_reset_eco
-	status=0; signoff run signoff/issue_queue_port_reset_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) --no-print-directory port_reset_eco_own_checks || status=1; exit $$status
+# Hand-off views, from the database and with its own constraints
+views_$(2):
+	$(5) $$(MAKE) --no-print-directory views VIEWS_SOURCE=$(3) VIEWS_DIR=build/views_$(2)
+endef
 
-signoff_1ghz_port_reset_eco: grade_port_reset_eco
-	status=0; signoff run signoff/issue_queue_1ghz_port_reset_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) --no-print-directory grade_port_reset_eco_own_checks || status=1; exit $$status
-
-# Hand-off views, each from its own database and with its own constraints
-views_port_reset_eco:
-	$(PORT_ENV) $(MAKE) --no-print-directory views VIEWS_SOURCE=$(PORT_DIR) VIEWS_DIR=build/views_port_reset_eco
-
-views_1ghz_port_reset_eco:
-	$(GRADE_ENV) $(MAKE) --no-print-directory views VIEWS_SOURCE=$(GRADE_PORT_DIR) VIEWS_DIR=build/views_1ghz_port_reset_eco
+$(eval $(call port_eco_targets,port_reset_eco,port_reset_eco,$(PORT_DIR),$(RESET_ECO_DIR)/6_final.def,$(PORT_ENV),$(PORT_SYNTH_DIR),$(PORT_RTL_LIST),$(PORT_SETTINGS) $(BAN_LIST),PORT_OVERRIDES,$(PORT_CHANGED_LIMIT)))
+$(eval $(call port_eco_targets,grade_port_reset_eco,1ghz_port_reset_eco,$(GRADE_PORT_DIR),$(GRADE_DEF),$(GRADE_ENV),$(GRADE_PORT_SYNTH_DIR),$(PORT_RTL_LIST),$(GRADE_SETTINGS) $(BAN_LIST),GRADE_PORT_OVERRIDES,$(GRADE_PORT_CHANGED_LIMIT)))
 
 -include eco/port_reset/bench.mk

@@ -7,6 +7,7 @@ module axi_slave_edge_tb;
   localparam int LAUNCH = 300;
   localparam int FIRST_OFFSET = -160;
   localparam int LAST_OFFSET = 39;
+  localparam longint TIME_OUT = 64'd800_000_000;
 
   // accesses
   // The trial's access is the bitwise complement of the one before it, and the master's
@@ -116,16 +117,7 @@ module axi_slave_edge_tb;
     end
   end
 
-  // checks
-  int    failures = 0;
-  int    trials = 0;
-  string trial_name = "power-up";
-
-  function automatic void fail(string message);
-    failures++;
-    $display("BENCH FAIL %s: %s", trial_name, message);
-    $error("%s", message);
-  endfunction
+  `include "edge_harness.svh"
 
   function automatic string describe(access_t access);
     if (access.write)
@@ -297,45 +289,26 @@ module axi_slave_edge_tb;
   endtask
 
   // trial groups
-  task automatic run_group(string name);
-    int failures_before;
-    int served_count = 0;
-    int failed_trials = 0;
-    int first_failed = 0;
-    int last_failed = 0;
-
-    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
-      failures_before = failures;
-      case (name)
-        "take_write": take_trial(name, TRIAL_WRITE, 1, offset);
-        "take_read": take_trial(name, TRIAL_READ, 1, offset);
-        "request_write": take_trial(name, TRIAL_WRITE, 2, offset);
-        "request_read": take_trial(name, TRIAL_READ, 2, offset);
-        "ack_read": acknowledge_trial(name, TRIAL_READ, offset);
-        "ack_write": acknowledge_trial(name, TRIAL_WRITE, offset);
-        default: begin
-          fail($sformatf("no trial group %s", name));
-          return;
-        end
-      endcase
-      if (name.substr(0, 3) != "ack_" && served.size() > 0) served_count++;
-      if (failures != failures_before) begin
-        if (failed_trials == 0) first_failed = offset;
-        last_failed = offset;
-        failed_trials++;
-      end
-    end
-    $display("GROUP %s: %0d trials from %0d to %0d ps, %0d served, %s",
-             name, LAST_OFFSET - FIRST_OFFSET + 1, FIRST_OFFSET, LAST_OFFSET,
-             name.substr(0, 3) == "ack_" ? LAST_OFFSET - FIRST_OFFSET + 1 : served_count,
-             failed_trials == 0 ? "none failed" :
-             $sformatf("%0d failed, at offsets from %0d to %0d ps", failed_trials, first_failed, last_failed));
+  task automatic run_trial(string name, int offset, output bit counted, output bit known);
+    known = 1'b1;
+    case (name)
+      "take_write": take_trial(name, TRIAL_WRITE, 1, offset);
+      "take_read": take_trial(name, TRIAL_READ, 1, offset);
+      "request_write": take_trial(name, TRIAL_WRITE, 2, offset);
+      "request_read": take_trial(name, TRIAL_READ, 2, offset);
+      "ack_read": acknowledge_trial(name, TRIAL_READ, offset);
+      "ack_write": acknowledge_trial(name, TRIAL_WRITE, offset);
+      default: known = 1'b0;
+    endcase
+    counted = name.substr(0, 3) == "ack_" || served.size() > 0;
   endtask
+
+  function automatic string group_tally(string name, int served_count, int count);
+    return $sformatf("%0d served", served_count);
+  endfunction
 
   initial begin
     string groups;
-    string name;
-    int start;
 
     if (!$value$plusargs("trials=%s", groups)) groups = "take_write,take_read,request_write,request_read,ack_read,ack_write";
 
@@ -358,26 +331,7 @@ module axi_slave_edge_tb;
     core_in_reset = 1'b0;
     wait_idle;
 
-    // groups named by the plusarg, separated by commas
-    start = 0;
-    for (int i = 0; i <= groups.len(); i++) begin
-      if (i == groups.len() || groups[i] == ",") begin
-        name = groups.substr(start, i - 1);
-        run_group(name);
-        start = i + 1;
-      end
-    end
-
-    if (failures == 0) $display("BENCH PASS %0d trials", trials);
-    else $display("BENCH FAIL %0d failures in %0d trials", failures, trials);
-    $finish;
-  end
-
-  // A run that hangs fails.
-  initial begin
-    #(64'd800_000_000);
-    $display("BENCH FAIL time-out");
-    $fatal(1, "time-out");
+    run_groups(groups);
   end
 
 endmodule

@@ -9,6 +9,7 @@ module reg_file_edge_tb;
   localparam int SETTLE = 500;
   localparam int FIRST_OFFSET = -160;
   localparam int LAST_OFFSET = 39;
+  localparam longint TIME_OUT = 64'd400_000_000;
 
   // registers and values
   localparam logic [11:0] UP = 12'h00C;
@@ -89,16 +90,7 @@ module reg_file_edge_tb;
     if (!grant_by_trial) reset_grant <= #100 core_in_reset;
   end
 
-  // checks
-  int    failures = 0;
-  int    trials = 0;
-  string trial_name = "power-up";
-
-  function automatic void fail(string message);
-    failures++;
-    $display("BENCH FAIL %s: %s", trial_name, message);
-    $error("%s", message);
-  endfunction
+  `include "edge_harness.svh"
 
   // Every rise of the acknowledge, with whether the flag or the reset was up just before
   // the edge that raised it
@@ -315,46 +307,26 @@ module reg_file_edge_tb;
     if (rise_in_reset) fail("the waiting read was served while the core was in reset");
   endtask
 
-  // trial groups
-  task automatic run_group(string name);
-    int failures_before;
-    int at_edge_count = 0;
-    bit at_edge = 1'b0;
-    int failed_trials = 0;
-    int first_failed = 0;
-    int last_failed = 0;
-
-    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
-      failures_before = failures;
-      case (name)
-        "serve_edge": serve_trial(name, 1'b0, offset, at_edge);
-        "write_edge": serve_trial(name, 1'b1, offset, at_edge);
-        "grant_edge": flag_trial(name, 2, offset);
-        "flag_edge": flag_trial(name, 3, offset);
-        default: begin
-          fail($sformatf("no trial group %s", name));
-          return;
-        end
-      endcase
-      at_edge_count += at_edge;
-      if (failures != failures_before) begin
-        if (failed_trials == 0) first_failed = offset;
-        last_failed = offset;
-        failed_trials++;
-      end
-    end
-    $display("GROUP %s: %0d trials from %0d to %0d ps, %s, %s",
-             name, LAST_OFFSET - FIRST_OFFSET + 1, FIRST_OFFSET, LAST_OFFSET,
-             name == "grant_edge" || name == "flag_edge" ? "the waiting read served after the second reset" :
-               $sformatf("served at the edge %0d, after the reset %0d", at_edge_count, LAST_OFFSET - FIRST_OFFSET + 1 - at_edge_count),
-             failed_trials == 0 ? "none failed" :
-             $sformatf("%0d failed, at offsets from %0d to %0d ps", failed_trials, first_failed, last_failed));
+  // trials of each group
+  task automatic run_trial(string name, int offset, output bit counted, output bit known);
+    known = 1'b1;
+    counted = 1'b0;
+    case (name)
+      "serve_edge": serve_trial(name, 1'b0, offset, counted);
+      "write_edge": serve_trial(name, 1'b1, offset, counted);
+      "grant_edge": flag_trial(name, 2, offset);
+      "flag_edge": flag_trial(name, 3, offset);
+      default: known = 1'b0;
+    endcase
   endtask
+
+  function automatic string group_tally(string name, int at_edge, int count);
+    if (name == "grant_edge" || name == "flag_edge") return "the waiting read served after the second reset";
+    return $sformatf("served at the edge %0d, after the reset %0d", at_edge, count - at_edge);
+  endfunction
 
   initial begin
     string groups;
-    string name;
-    int start;
 
     if (!$value$plusargs("trials=%s", groups)) groups = "serve_edge,write_edge,grant_edge,flag_edge";
 
@@ -374,26 +346,7 @@ module reg_file_edge_tb;
     release_reset;
     leave_reset;
 
-    // groups named by the plusarg, separated by commas
-    start = 0;
-    for (int i = 0; i <= groups.len(); i++) begin
-      if (i == groups.len() || groups[i] == ",") begin
-        name = groups.substr(start, i - 1);
-        run_group(name);
-        start = i + 1;
-      end
-    end
-
-    if (failures == 0) $display("BENCH PASS %0d trials", trials);
-    else $display("BENCH FAIL %0d failures in %0d trials", failures, trials);
-    $finish;
-  end
-
-  // A run that hangs fails.
-  initial begin
-    #(64'd400_000_000);
-    $display("BENCH FAIL time-out");
-    $fatal(1, "time-out");
+    run_groups(groups);
   end
 
 endmodule
