@@ -52,6 +52,8 @@ signoff-pr-1    17b3300  sign-off (af)   +31.4     0          +10.2       0     
 signoff-pr-1-g  4df4e0b  sign-off (af)   +18.6     0          +9.2        0         0        7,963 design  `signoff-port-reset-1`_
 release-1.3     df101b9  release (ag)    +31.4     0          +10.2       0         0        7,891 design  `release-1.3`_
 release-1.3-g   df101b9  release (ag)    +18.6     0          +9.2        0         0        7,963 design  `release-1.3`_
+port-edge-1     5cbbad2  GDS (ah)        +15.0     0          +9.6        0         0        7,892 design  `port-edge-eco-1`_
+port-edge-1-g   5cbbad2  GDS (ah)        +9.1      0          +9.2        0         0        7,964 design  `port-edge-eco-1`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -206,6 +208,11 @@ passed each, the record compared), every own check passing on each, and the
 four released databases rebuilt with their DEF MD5 sums. The ``-g`` row is the
 1.0 GHz grade's, with setup at 1.000 ns.
 
+(ah) The edge ECO of 1.4 on the 1.3 database at 900 MHz (the first row) and
+on the grade's 1.3 database (``-g``), from the working tree of commit 5cbbad2.
+Setup and hold are the project's own routed timing at the kit update's
+capacitance, since the sign-off command was not run on them here.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -234,3 +241,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _release-1.3-1: release-1.3-1.rst
 .. _signoff-port-reset-1: signoff-port-reset-1.rst
 .. _release-1.3: release-1.3.rst
+.. _port-edge-eco-1: port-edge-eco-1.rst
