@@ -122,3 +122,19 @@ team's netlist the acknowledge and the read data share more of the serve term,
 so fewer draws order the two paths the wrong way. The bench is deterministic
 for a given netlist and draw, so the 1.3 failure repeats, but it rests on one
 draw.
+
+The benches also step the resets across the other edges of the two units at
+which a request or data crosses between the clocks: the edge that serves a
+write, the edges at which the grant's synchronizer takes the grant and at
+which the flag falls under a second core reset, the request edge after the
+take, and the edge at which the AXI side sees the acknowledge of a read or a
+write. None failed on 1.4, and none failed on 1.3. Two throwaway mutants, a
+grant synchronizer that is never cleared and ready flops that the AXI reset
+does not clear, failed the grant and acknowledge groups, so those groups can
+fail. An AXI reset at the edge at which the grant rises has no group. By
+reasoning, not simulated: while the core is held in reset its copy of the
+grant stays cleared, so a grant that rises for one cycle there has no effect,
+and near the core's release that edge lies in the window in which *Issue queue
+interface*, section Resets, forbids the top to begin an AXI reset. The benches' clocks are ideal and their flops
+have no setup or hold time, so the spread of arrival comes only from the
+delays of the gates.
