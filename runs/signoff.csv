@@ -39,6 +39,28 @@ issue_queue_1ghz,setup_slack_ns,0.020075
 issue_queue_1ghz,synth_cells,42089
 issue_queue_1ghz,timed_endpoints,30632
 issue_queue_1ghz,wire_length_um,357846
+issue_queue_1ghz_port_edge_eco,bench_core_pulse_pulses,39
+issue_queue_1ghz_port_edge_eco,bench_cycles,2146
+issue_queue_1ghz_port_edge_eco,bench_idle_end_ns,3530.6
+issue_queue_1ghz_port_edge_eco,bench_idle_start_ns,1195.4
+issue_queue_1ghz_port_edge_eco,bench_issues_per_thousand_cycles,4000
+issue_queue_1ghz_port_edge_eco,bench_port_trials,111
+issue_queue_1ghz_port_edge_eco,bench_workload_end_ns,2348.54
+issue_queue_1ghz_port_edge_eco,bench_workload_start_ns,124.544
+issue_queue_1ghz_port_edge_eco,cell_area_um2,7059.94
+issue_queue_1ghz_port_edge_eco,core_area_um2,17012.6
+issue_queue_1ghz_port_edge_eco,die_area_um2,18175.3
+issue_queue_1ghz_port_edge_eco,eco_changed_cells,184
+issue_queue_1ghz_port_edge_eco,excepted_endpoints,4556
+issue_queue_1ghz_port_edge_eco,exceptions,12
+issue_queue_1ghz_port_edge_eco,hold_slack_ns,0.009239
+issue_queue_1ghz_port_edge_eco,max_delays_ns,13.222
+issue_queue_1ghz_port_edge_eco,period_ns,1
+issue_queue_1ghz_port_edge_eco,power_mw,69.6633
+issue_queue_1ghz_port_edge_eco,setup_slack_ns,0.019216
+issue_queue_1ghz_port_edge_eco,synth_cells,42555
+issue_queue_1ghz_port_edge_eco,timed_endpoints,30615
+issue_queue_1ghz_port_edge_eco,wire_length_um,358951
 issue_queue_1ghz_port_reset_eco,bench_core_pulse_pulses,39
 issue_queue_1ghz_port_reset_eco,bench_cycles,2146
 issue_queue_1ghz_port_reset_eco,bench_idle_end_ns,3528.38
@@ -81,6 +103,28 @@ issue_queue_eco,setup_slack_ns,0.030094
 issue_queue_eco,synth_cells,41632
 issue_queue_eco,timed_endpoints,30636
 issue_queue_eco,wire_length_um,358013
+issue_queue_port_edge_eco,bench_core_pulse_pulses,39
+issue_queue_port_edge_eco,bench_cycles,2146
+issue_queue_port_edge_eco,bench_idle_end_ns,3530.6
+issue_queue_port_edge_eco,bench_idle_start_ns,1195.4
+issue_queue_port_edge_eco,bench_issues_per_thousand_cycles,4000
+issue_queue_port_edge_eco,bench_port_trials,111
+issue_queue_port_edge_eco,bench_workload_end_ns,2348.54
+issue_queue_port_edge_eco,bench_workload_start_ns,124.544
+issue_queue_port_edge_eco,cell_area_um2,6987.93
+issue_queue_port_edge_eco,core_area_um2,17012.6
+issue_queue_port_edge_eco,die_area_um2,18175.3
+issue_queue_port_edge_eco,eco_changed_cells,171
+issue_queue_port_edge_eco,excepted_endpoints,4556
+issue_queue_port_edge_eco,exceptions,12
+issue_queue_port_edge_eco,hold_slack_ns,0.010556
+issue_queue_port_edge_eco,max_delays_ns,13.333
+issue_queue_port_edge_eco,period_ns,1.111
+issue_queue_port_edge_eco,power_mw,62.3903
+issue_queue_port_edge_eco,setup_slack_ns,0.031407
+issue_queue_port_edge_eco,synth_cells,41642
+issue_queue_port_edge_eco,timed_endpoints,30615
+issue_queue_port_edge_eco,wire_length_um,359175
 issue_queue_port_reset_eco,bench_core_pulse_pulses,39
 issue_queue_port_reset_eco,bench_cycles,2146
 issue_queue_port_reset_eco,bench_idle_end_ns,3528.38
