@@ -54,6 +54,8 @@ release-1.3     df101b9  release (ag)    +31.4     0          +10.2       0     
 release-1.3-g   df101b9  release (ag)    +18.6     0          +9.2        0         0        7,963 design  `release-1.3`_
 port-edge-1     5cbbad2  GDS (ah)        +15.0     0          +9.6        0         0        7,892 design  `port-edge-eco-1`_
 port-edge-1-g   5cbbad2  GDS (ah)        +9.1      0          +9.2        0         0        7,964 design  `port-edge-eco-1`_
+signoff-pe-1    5cbbad2  sign-off (ai)   +31.4     0          +10.6       0         0        7,892 design  `signoff-port-edge-1`_
+signoff-pe-1-g  5cbbad2  sign-off (ai)   +19.2     0          +9.2        0         0        7,964 design  `signoff-port-edge-1`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -213,6 +215,12 @@ on the grade's 1.3 database (``-g``), from the working tree of commit 5cbbad2.
 Setup and hold are the project's own routed timing at the kit update's
 capacitance, since the sign-off command was not run on them here.
 
+(ai) The sign-off command's runs of the two 1.4 configurations with
+``--record``, each in two parts side by side (the checks of the layout, then
+the function checks, power and drop with the finished testbench). Every check
+that ran passed but goals, which lacked the bench figure in the first part and
+did not run in the second. The grade's setup is at 1.000 ns.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -242,3 +250,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _signoff-port-reset-1: signoff-port-reset-1.rst
 .. _release-1.3: release-1.3.rst
 .. _port-edge-eco-1: port-edge-eco-1.rst
+.. _signoff-port-edge-1: signoff-port-edge-1.rst
