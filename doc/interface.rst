@@ -175,7 +175,8 @@ ports                               budget outside the block          1.0 GHz gr
 
 The 1.0 GHz grade runs ``clk`` at 1.000 ns and keeps the same share of the
 cycle at each core-side port. Its function and cycle rules are those of 1.1,
-and those of its port-reset ECO in 1.3 are those of 1.3.
+those of its port-reset ECO in 1.3 are those of 1.3, and those of its edge ECO
+in 1.4 are those of 1.4.
 
 Normal operation
 ----------------
