@@ -27,7 +27,16 @@ Patch
 The first run stopped in the register comparison, which refuses two records
 with the same registers. The patch adds and removes no register, so the edge
 ECO's comparison now requires that, and the port-reset ECO's keeps its old
-rule. The second stopped in the patch stage:
+rule. Given the records of the 1.1 and 1.3 syntheses, the new rule fails as it
+must:
+
+.. code-block:: text
+
+   the patch should keep every register, but synthesis made 11 changes: [('removed', 'u_axi.s_axi_bresp[0]$_DFFE_PP_', '-'), ...
+
+The patch stage's hand edit stops with an error where it does not find the
+load AND, its serve input or the request's inverter. That was not tried on a
+bad database. The second stopped in the patch stage:
 
 .. code-block:: text
 
