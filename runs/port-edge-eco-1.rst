@@ -35,8 +35,13 @@ must:
    the patch should keep every register, but synthesis made 11 changes: [('removed', 'u_axi.s_axi_bresp[0]$_DFFE_PP_', '-'), ...
 
 The patch stage's hand edit stops with an error where it does not find the
-load AND, its serve input or the request's inverter. That was not tried on a
-bad database. The second stopped in the patch stage:
+load AND, its serve input or the request's inverter. Run by hand on the
+patched 900 MHz database, whose load is already the new AND, it stopped as it
+must:
+
+.. code-block:: text
+
+   Error: t.tcl, 9 patch: no AND of the serve net and the inverted write level drives the read data gate The second stopped in the patch stage:
 
 .. code-block:: text
 
