@@ -56,6 +56,8 @@ port-edge-1     5cbbad2  GDS (ah)        +15.0     0          +9.6        0     
 port-edge-1-g   5cbbad2  GDS (ah)        +9.1      0          +9.2        0         0        7,964 design  `port-edge-eco-1`_
 signoff-pe-1    5cbbad2  sign-off (ai)   +31.4     0          +10.6       0         0        7,892 design  `signoff-port-edge-1`_
 signoff-pe-1-g  5cbbad2  sign-off (ai)   +19.2     0          +9.2        0         0        7,964 design  `signoff-port-edge-1`_
+release-1.4     eed96da  release (aj)    +31.4     0          +10.6       0         0        7,892 design  `release-1.4`_
+release-1.4-g   eed96da  release (aj)    +19.2     0          +9.2        0         0        7,964 design  `release-1.4`_
 ==============  =======  ==============  ========  =========  ==========  ========  =======  ============  ========================
 
 (a) The working tree before commit 14fb610, whose dispatch buffer still compared
@@ -221,6 +223,13 @@ the function checks, power and drop with the finished testbench). Every check
 that ran passed but goals, which lacked the bench figure in the first part and
 did not run in the second. The grade's setup is at 1.000 ns.
 
+(aj) Release 1.4: ``make signoff SIGNOFF_ARGS=--release`` once on a clean
+checkout, SIGNOFF PASS under the release bars on both 1.4 databases (29
+passed each, the record compared, the lock not applicable in that folder),
+every own check passing on each, and the six released databases rebuilt with
+their DEF MD5 sums. The ``-g`` row is the 1.0 GHz grade's, with setup at
+1.000 ns.
+
 Areas: "cells" is the standard-cell area of the synthesized netlist;
 "design" is the placed cell and macro area that the placer reports.
 
@@ -251,3 +260,4 @@ Areas: "cells" is the standard-cell area of the synthesized netlist;
 .. _release-1.3: release-1.3.rst
 .. _port-edge-eco-1: port-edge-eco-1.rst
 .. _signoff-port-edge-1: signoff-port-edge-1.rst
+.. _release-1.4: release-1.4.rst
