@@ -84,3 +84,51 @@ all                 171 (0.35%)             184 (0.37%)
 ==================  ======================  ======================  ================================================
 
 Each routed netlist is equivalent to the 1.4 RTL with scan enable at 0.
+
+Before and after
+----------------
+
+The 1.3 figures are those of run release-1.3 (commit df101b9), the 1.4 figures
+those of run release-1.4 (commit eed96da). Timing is setup at SS and hold at
+FF on parasitics that the sign-off command extracts on the kit update's rules,
+and power is at SS.
+
+========================  ============  ============  ============  ============
+figure                    1.3, 900 MHz  1.4, 900 MHz  1.3, 1.0 GHz  1.4, 1.0 GHz
+========================  ============  ============  ============  ============
+worst setup slack, SS     +31.4 ps      +31.4 ps      +18.6 ps      +19.2 ps
+worst hold slack, FF      +10.2 ps      +10.6 ps      +9.2 ps       +9.2 ps
+port register skew, SS    13.4 ps       13.4 ps       15.0 ps       15.0 ps
+power at full load, SS    62.39 mW      62.39 mW      69.66 mW      69.66 mW
+static drop, SS           1.37%         1.37%         1.51%         1.51%
+placed standard cells     49,332        49,337        49,320        49,324
+wire length               359,148 um    359,175 um    358,939 um    358,951 um
+========================  ============  ============  ============  ============
+
+What was and wasn't checked
+---------------------------
+
+Checked, each in full on the 1.4 databases or RTL:
+
+- the 1.4 bench runs at 2.222, 20 and 5 ns (``make port_edge_bench``), which
+  pass on the 1.4 RTL and each fail on the 1.3 RTL, and the earlier runs with
+  the 1.4 testbench (``make port_edge_bench_kept``);
+- the unit bench of the register file and the AXI side with its new races
+  (``make port_edge_race``), which fails on the 1.3 RTL and on a register file
+  whose acknowledge the core reset clears;
+- the reset edge benches in gates with delays (``make port_edge_unit`` and
+  ``make port_edge_unit_1_3``);
+- the sign-off command's checks of both configurations, with ``--record`` in
+  run signoff-port-edge-1 and under the release bars in run release-1.4
+  (SIGNOFF PASS on both, the record compared);
+- every own check on both databases, and each routed netlist equivalent to the
+  1.4 RTL with scan enable at 0.
+
+Not checked, or checked only in part:
+
+- The reset edge benches run on generic gates with ideal clocks, not on the
+  routed netlists with their extracted delays, and show the 1.3 serve race
+  under 1 of their 16 delay draws.
+- The lock check had nothing to compare in the release run's folder, and was
+  run in the working tree instead.
+- DRC is sampled, 39 of 192 windows a draw.

@@ -139,8 +139,10 @@ Checked, each in full on the 1.3 databases or RTL:
 
 Not checked, or checked only in part:
 
-- The three edges that the interface lists as open need a timing simulation
-  of asynchronous reset edges, which zero-delay simulation does not give.
+- Two edges of the 1.3 port give wrong data when a reset falls in their
+  setup and hold window, which zero-delay simulation does not show. The edge
+  ECO of 1.4 mends both (*Edge ECO*), and the AXI reset at the core's release
+  is a rule for the top (*Issue queue interface*, section Resets).
 - DRC is sampled, 39 of 192 windows a draw.
 - A mutant that raises the release grant one edge early survives, since no
   order of edges that the interface allows can show it.

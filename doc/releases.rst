@@ -332,8 +332,45 @@ sign-off command because it was asked to write the new configurations' record
 under the release bars. The record was then written by the sign-off runs of
 signoff-port-reset-1 and committed before release-1.3.
 
-The README's table gives the two 1.3 databases' figures against the
-specification.
+The two 1.3 databases against the specification, from run release-1.3
+(commit df101b9):
+
+====================================  ====================  =====================================  =====================================
+target                                specification         1.3 at 900 MHz (release-1.3, df101b9)  1.3 at 1.0 GHz (release-1.3, df101b9)
+====================================  ====================  =====================================  =====================================
+core clock, setup                     1.111 ns at SS        +31.4 ps worst slack at 1.111 ns,      +18.6 ps worst slack at 1.000 ns,
+                                                            both modes                             both modes
+hold                                  no violation at FF    +10.2 ps worst slack                   +9.2 ps worst slack
+sustained issue rate                  4,000 per 1,000       4,000 (testbench run ``workload``)     4,000 (testbench run ``workload``)
+                                      cycles
+register skew at the ports            at most 55.6 ps       13.4 ps (SS)                           15.0 ps (SS)
+clock insertion at entries            at most 350 ps        313.4 ps (SS), 188.6 ps (FF)           303.1 ps (SS), 181.9 ps (FF)
+clock skew at entries                 at most 80 ps         25.9 ps (SS), 17.6 ps (FF)             25.1 ps (SS), 17.4 ps (FF)
+SLVT share                            at most 25% of cells  0% (LVT 15.3%, RVT 84.7%)              0% (LVT 23.4%, RVT 76.6%)
+utilization                           46%                   46.38%                                 46.81%
+idle cell power                       at most 15% of load   13.5% at SS (1.695 of 12.565 mW);      14.0% at SS (2.005 of 14.332 mW);
+                                                            12.2% at TT                            12.4% at TT
+power at full load                    none stated           62.39 mW at SS (50.20 mW in the        69.66 mW at SS (55.74 mW in the
+                                                            memories)                              memories)
+static IR drop                        at most 2% a rail     1.37% VDD, 1.25% VSS at SS             1.51% VDD, 1.39% VSS at SS
+scan                                  eight chains, aclk    8 of 8 shift clean; 991 to 994         8 of 8 shift clean; 993 to 994
+                                      on its own            flops, 73 on the aclk chain            flops, 73 on the aclk chain
+control outputs after reset           none unknown          0 unknown (RTL, synthesis, routed)     0 unknown (RTL, synthesis, routed)
+routing, DRC, LVS                     clean                 pass (DRC: no marker beyond the        pass (DRC: no marker beyond the
+                                                            stock block rules, 39 of 192 windows)  stock block rules, 39 of 192 windows)
+coverage                              90% lines, branches   100% lines, 97.8% branches             100% lines, 97.8% branches
+mutants                               26 of 30, 14 of 20    30 of 30, 19 of 20                     30 of 30, 19 of 20
+cells                                 about 52,000          41,808 synthesized, 49,332 routed      42,632 synthesized, 49,320 routed
+                                      (estimate)
+banned cells (kit update)             none                  0                                      0
+changed instances (kit update)        at most 10%           not applicable                         not applicable
+changed instances (1.1, 1.3 ECOs)     none stated (goal:    328 of 49,326 (0.66%) of the base      333 of 49,311 (0.68%) of the base
+                                      at most 1% of base)
+register port in a core reset         no transfer accepted  none accepted in reset; a read at      none accepted in reset; a read at
+                                                            the edge at which ``rst_n`` falls and  the edge at which ``rst_n`` falls and
+                                                            a take at the edge at which the AXI    a take at the edge at which the AXI
+                                                            reset falls can give wrong data        reset falls can give wrong data
+====================================  ====================  =====================================  =====================================
 
 Closed in this release:
 
@@ -390,3 +427,95 @@ Open, estimated or unchecked, and listed:
   release run compared its figures with them.
 - ``make signoff`` peaked at 34.0 GB of memory (read once a minute) in run
   release-1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the edge ECO on both 1.3 databases, at 900 MHz and on the
+1.0 GHz grade (``../eco/port_edge/``, summarized in *Edge ECO*). It mends two
+edges of the 1.3 register port at which an asynchronous reset could give
+wrong data. A read served at the ``clk`` edge at which the core reset begins
+returns its own value, because the read data loads on flops alone at every
+edge that can raise the acknowledge. An AXI reset at the edge that takes an
+access drops the access whole, because the request rises one ``s_axi_aclk``
+edge after the take and only out of AXI reset. The handshake comes one ``Ta``
+later than in 1.3.
+
+Release 1.4 is run release-1.4 (commit eed96da): ``make signoff
+SIGNOFF_ARGS=--release`` once, as one command, on a clean checkout with an
+empty build folder. It built all eight databases in 6 min 35 s, held the six
+released ones to the DEF MD5 sums of their releases, and ran the sign-off
+command on the two 1.4 configurations side by side under the release bars:
+SIGNOFF PASS on both, 29 checks passed each (not applicable: lock, antenna,
+rebuilt, levels, faults), the record check comparing 24 of 24 figures with the
+rows that run signoff-port-edge-1 wrote. The lock had nothing to compare in
+the clone's folder, and ``signoff lock`` passed in the working tree. Every own
+check passed on each database, and make exited with 0 after 1 h 21 min. The
+SIGNOFF PASS of their releases stands for the six unchanged databases, whose
+DEF is the same.
+
+The two 1.4 databases are the README's last two columns. Their figures are
+those of 1.3 but for these, from run release-1.4:
+
+=========================  ==============  ==============  ==============  ==============
+figure                     1.3, 900 MHz    1.4, 900 MHz    1.3, 1.0 GHz    1.4, 1.0 GHz
+=========================  ==============  ==============  ==============  ==============
+worst setup slack, SS      +31.4 ps        +31.4 ps        +18.6 ps        +19.2 ps
+worst hold slack, FF       +10.2 ps        +10.6 ps        +9.2 ps         +9.2 ps
+cells from synthesis       41,808          41,642          42,632          42,555
+placed standard cells      49,332          49,337          49,320          49,324
+utilization                46.38%          46.39%          46.81%          46.81%
+changed instances          328             171             333             184
+=========================  ==============  ==============  ==============  ==============
+
+The changed instances count against each ECO's own base, the 1.1 and 1.2
+databases for 1.3 and the 1.3 databases for 1.4.
+
+Closed in this release:
+
+- The two reset edges of 1.3, with their outcomes in *Issue queue interface*,
+  sections Register access, Resets and Core reset at the register port, and
+  the fixes in findings 5 and 6 of the port review in *Issue queue design
+  review*.
+- The AXI reset at the core's release, which 1.3 listed as open, is a rule for
+  the top from 1.3 on: *Issue queue interface*, section Resets, gives the
+  window in which ``s_axi_aresetn`` must not fall, and the integration notes
+  repeat it.
+- The 1.3 checks whose timing the change moved are brought to the 1.4 rules by
+  the testbench patch, and none was dropped. New checks cover an access taken
+  at or just before an AXI reset. The port runs pass on the 1.4 RTL and each
+  fails on the 1.3 RTL, and the unit bench fails on the 1.3 RTL and on its
+  twin.
+- Gate-level benches of each unit, in generic gates with seeded delays, step
+  each reset across the serve, take, request, acknowledge, grant and flag
+  edges in 1 ps steps: 32,000 trials pass on the 1.4 RTL, and on the 1.3 RTL
+  the serve race and the take race each fail.
+- Both ECO databases within 1% of the 1.3 databases' standard cells (171 and
+  184), with no banned cell, macros, pins and die unmoved, the scan chains
+  whole, and each routed netlist equivalent to the 1.4 RTL with scan enable at
+  0.
+- The hand-off views of both (``make views_port_edge_eco`` and ``make
+  views_1ghz_port_edge_eco``).
+- ``make signoff`` rebuilds all eight databases and holds the six released
+  ones to their DEF MD5 sums.
+
+Open, estimated or unchecked, and listed:
+
+- The gate-level bench shows the 1.3 serve race under 1 of its 16 delay
+  draws, since synthesis shares most of the serve term between the
+  acknowledge and the read data, so the bench's failure on 1.3 rests on that
+  draw. The benches run on generic gates with ideal clocks and no setup or
+  hold time, not on the routed netlist with its extracted delays.
+- The bench does not show that the extra ``Ta`` in the bounds for an access
+  offered in a core reset is needed: the handshakes it measured also fit the
+  1.3 bounds.
+- A mutant that raises the release grant at the edge that withdraws a request
+  survives the benches, as in 1.3.
+- A register access waits for as long as a core reset lasts, which a top with
+  an interconnect time-out must allow for.
+- The grade's edge ECO keeps the grade's little room: 46.81% utilization against the own check's 47%, and an idle ratio of
+  14.0% at SS against 15%.
+- The records of ``runs/signoff.csv`` for the two new configurations were
+  written by the sign-off runs of signoff-port-edge-1, not by a release run.
+- ``make signoff`` peaked at 31.5 GB of memory (read once a minute) in run
+  release-1.4.
