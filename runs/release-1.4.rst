@@ -30,8 +30,8 @@ minute through the whole run, peaked at 31.5 GB of 47, at 02:35, while the own
 checks' simulations ran beside both sign-off runs.
 
 The lock check was not applicable in this run, because the clone stood in a
-folder with no locked limits beside it ("there is no ../shared/lock, so
-nothing was compared"). In the working tree of commit d021f20, ``signoff
+folder with no locked limits beside it, so the command compared nothing. In
+the working tree of commit d021f20, ``signoff
 lock`` printed ``LOCK PASS`` (0 of 7 locked files missing or changed) and
 ``signoff run --only lock`` passed 2 of 2 items on each 1.4 configuration.
 
